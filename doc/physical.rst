@@ -67,21 +67,33 @@ inside it covers a clock-to-output or a setup time and the wire to the pin.
 Power grid
 ~~~~~~~~~~
 
-========  ===========  ==========  =====================  ===========================
-Layer     Width (um)   Pitch (um)  Nets                   Track share
-========  ===========  ==========  =====================  ===========================
-M1, M2    0.018        0.54        rails on every row     the cells' own rails
-M5        0.216        2.7         VDD and VSS alternate  about 10% of M5
-M5 (over  0.216        1.35        VDD and VSS alternate  over the macros only, into
-macros)                                                   their M4 stripes
-M6        0.544        6.0         VDD and VSS alternate  about 10% of M6
-========  ===========  ==========  =====================  ===========================
+==========  ===========  ==========  =====================  ===========================
+Layer       Width (um)   Pitch (um)  Nets                   Track share
+==========  ===========  ==========  =====================  ===========================
+M1, M2      0.018        0.54        rails on every row     the cells' own rails
+M5          0.216        2.7         VDD and VSS alternate  about 10% of M5
+M5 (over    0.216        1.35        VDD and VSS alternate  over the macros only, into
+macros)                                                     their M4 stripes
+M6          0.544        6.0         VDD and VSS alternate  about 10% of M6
+M6 (north)  0.544        one strap   VSS                    1.5 um above the last VDD
+==========  ===========  ==========  =====================  ===========================
 
-The partition's supply pins are its M6 straps. The M6 straps are an odd
-number, symmetric about the middle row and starting and ending on VDD, so
-that VDD and VSS straps lie at the same heights in the R0 and MX copies. The
-top's M7 straps land on them every 20 um, and the partition's drop is
-analysed with its sources at those landing points (design review R10).
+The partition's supply pins are its M6 straps, 15 alternating from VDD at
+the south edge and one more VSS strap along the north edge, so that both
+rails have a strap within 2 um of the macro row's north end.
+
+The partition asks the top for its M7 straps, and its drop is analysed with
+its sources where they cross the M6 straps of their rail. The wheel macros
+draw 47 of the partition's 56 mW, so each macro gets four M7 straps, at its
+odd eighths and alternating VDD and VSS, and each macro pair's pin channel
+gets one strap of each rail 1.5 um either side of its centre: 20 straps per
+rail, 160 landing points each. The grid stage writes these x positions, and
+the top places its M7 straps there in every column, so the R0 and MX copies
+are fed at the same points. The choice was made with the flow's own
+estimate (``make ir-plan``), which lays the recipe over a routed partition
+with the power of its sign-off run and gave the sign-off figures exactly for
+the first landing plan. The candidates and their drops are in the run
+record on the partition grid.
 
 Drop budget
 ~~~~~~~~~~~
@@ -139,8 +151,9 @@ Layer     Width (um)  Pitch (um)   Use
 ========  ==========  ===========  =================================================
 M9        1.6         50 (bumps)   three straps under each bump column
 M8        1.6         5.0          VDD and VSS alternate
-M7        0.544       20.057       seven per rail per column, at the same x in every
-                                   copy, landing on the partition's M6 straps
+M7        0.544       as planned   the partition's 20 straps per rail in every
+                                   column, one of each rail in each channel and
+                                   both rails in each end band
 M5, M6    as above    as above     in the spine, channels and bands
 M1, M2    0.018       0.54         rails
 ========  ==========  ===========  =================================================

@@ -70,3 +70,17 @@ $(PARTITION_DIR)/final.gds: $(PARTITION_DIR)/gds.inputs
 	  -r $(FLOW_HOME)/util/def2stream.py > $(PARTITION_DIR)/gds.log 2>&1 || { tail -20 $(PARTITION_DIR)/gds.log; rm -f $(PARTITION_DIR)/final_stream.gds; exit 1; }
 	@grep "ERROR\|WARNING" $(PARTITION_DIR)/gds.log || true
 	@mv $(PARTITION_DIR)/final_stream.gds $@
+
+# Grid plan estimate: the grid recipe laid afresh over the routed partition, fed at its M7 landings,
+# with each instance's power from the partition's last sign-off run, and a drop map per rail
+.PHONY: ir-plan
+IR_PLAN_POWER ?= build/signoff/$(PARTITION)/power/instances.tsv
+ir-plan: $(PARTITION_DIR)/final.odb
+	@mkdir -p $(PARTITION_DIR)/ir_plan
+	@cd $(PARTITION_DIR)/ir_plan && env ODB=../final.odb POWER_TSV=$(CURDIR)/$(IR_PLAN_POWER) OUT_DIR=. \
+	  MACRO_MW=$$(sed -n 's/^macro_mw.fakeregfile_128x64 = //p' $(CURDIR)/signoff/$(PARTITION).limits.toml) \
+	  $(OPENROAD) $(CURDIR)/flow/ir_plan.tcl > ir_plan.log 2>&1 || { tail -20 ir_plan.log; exit 1; }
+	@grep "^ir_plan\|Percentage" $(PARTITION_DIR)/ir_plan/ir_plan.log
+	@for net in VDD VSS; do $(PYTHON) scripts/ir_map.py --csv $(PARTITION_DIR)/ir_plan/ir_plan_$$net.csv --net $$net \
+	  --supply 0.7 --limit-pct 0.8 --title "ecs_partition $$net static drop, grid plan estimate" \
+	  --out $(PARTITION_DIR)/ir_plan/ir_plan_$$net.png | tail -1; done

@@ -109,7 +109,7 @@ report_corner_slack "cts: before repair"
 # Repair setup, then hold at both corners with a margin for flat timing at the top
 set setup_margin 20
 set hold_margin 10
-repair_design
+repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 global_connect

@@ -20,7 +20,8 @@ global_route -congestion_report_file $out_dir/congestion.rpt -congestion_iterati
 estimate_parasitics -global_routing
 report_corner_slack "route: global route"
 
-# Repair slew and capacitance on the routed wires, then timing with the same margins as the tree
+# Repair slew and capacitance on the routed wires, with margins for the extracted parasitics that
+# sign-off reads, then timing with the same margins as the tree
 proc reroute_changed {} {
   global_route -start_incremental
   detailed_placement
@@ -29,7 +30,7 @@ proc reroute_changed {} {
 }
 set setup_margin 20
 set hold_margin 10
-repair_design
+repair_design -slew_margin 15 -cap_margin 10
 reroute_changed
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin

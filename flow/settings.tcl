@@ -63,7 +63,9 @@ set m5_strap_offset 1.35
 set macro_strap_pitch 1.35
 set m6_strap_width 0.544
 set m6_strap_pitch 6.0
-set landing_pitch 20.0
+set m6_north_strap 1
+set m6_north_offset 1.5
+set landing_channel_offset 1.5
 
 # Placement
 set place_density 0.62

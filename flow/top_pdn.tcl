@@ -4,7 +4,7 @@ source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/top_grid.tcl
 set_thread_count $::env(NUM_CORES)
 
-read_db $out_dir/floorplan.odb
+read_db $out_dir/scan_swap.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc microns {value} {
@@ -70,8 +70,7 @@ dict for {net positions} $m7_plan {
     add_pdn_stripe -grid top -layer M7 -nets $net -width $m7_width -pitch $column_pitch -offset $x \
       -number_of_straps 1
   }
-  puts [format "top_pdn: %d M7 straps %.3f um wide on %s, %.3f um apart across each column" \
-    [llength $positions] $m7_width $net [expr {$column_pitch / $m7_landings}]]
+  puts [format "top_pdn: %d M7 straps %.3f um wide on %s" [llength $positions] $m7_width $net]
 }
 
 # Lay the bump array over the die, centred, VDD and VSS in alternating columns

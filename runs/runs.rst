@@ -31,3 +31,5 @@ Records
 * Top floorplan, placement and clock trunk: die, spine, global placement
   and the balanced trunk of the top.
 * Partition clock tree and routing: the routed partition at SS and FF.
+* Partition grid and landings: the first pass's drop, its cause, and the
+  landing plans that were estimated.
