@@ -77,7 +77,7 @@ $(PARTITION_DIR)/scan_swap.inputs: $(PARTITION_DIR)/floorplan.odb flow/scan_swap
 $(PARTITION_DIR)/scan_swap.odb: $(PARTITION_DIR)/scan_swap.inputs
 	$(call partition_stage,flow/scan_swap.tcl)
 
-$(PARTITION_DIR)/pdn.inputs: $(PARTITION_DIR)/scan_swap.odb flow/pdn.tcl $(OPENROAD_COMMON) FORCE
+$(PARTITION_DIR)/pdn.inputs: $(PARTITION_DIR)/scan_swap.odb flow/pdn.tcl flow/partition_grid.tcl $(OPENROAD_COMMON) FORCE
 	$(stamp)
 $(PARTITION_DIR)/pdn.odb: $(PARTITION_DIR)/pdn.inputs
 	$(call partition_stage,flow/pdn.tcl)
@@ -130,6 +130,9 @@ check-tests: $(PARTITION_DIR)/scan_stitch.odb
 	@echo "check-tests: summed drop of a top at 1.9% on VDD"
 	@if $(PYTHON) scripts/ir_sum.py --partition tests/cases/ir_sum_partition.json --top tests/cases/ir_sum_top_over.json; then \
 	  echo "check-tests: FAIL, accepted"; exit 1; fi
+	@echo "check-tests: IR map of a voltage file with an unparsed line"
+	@$(PYTHON) scripts/ir_map.py --csv tests/cases/ir_map_unparsed.csv --net VDD --supply 0.7 \
+	  --out $(PARTITION_DIR)/case_ir_map_unparsed.png | grep "^ir_map: FAIL unparsed" || { echo "check-tests: FAIL, accepted"; exit 1; }
 	@echo "check-tests: every check rejected its bad input"
 
 # Top synthesis with the partition as a black box, for the top's early constraint check
@@ -165,15 +168,15 @@ include flow/top.mk
 -include flow/top_backend.mk
 include flow/checks.mk
 
-# Every level from a clean checkout to GDS, then sign-off and the own checks. The top's detailed
-# route and GDS are not in the flow yet, so this stops at the top's stages that are missing.
+# Every level from a clean checkout to GDS, then sign-off and the own checks, partition first
 .PHONY: signoff
 signoff:
 	$(MAKE) gds-partition views-partition
 	-signoff run signoff/$(PARTITION).toml --out build/signoff/$(PARTITION)
 	-$(MAKE) scan-sim-partition mbist-sim-partition reset-sim PARTITION_NETLIST=$(PARTITION_DIR)/final.v
-	$(MAKE) route-top gds-top
+	$(MAKE) gds-top
 	-signoff run signoff/$(TOP).toml --out build/signoff/$(TOP)
+	-$(MAKE) scan-sim-top PARTITION_NETLIST=$(PARTITION_DIR)/final.v
 	-$(MAKE) ir-sum flat-timing
 	@for level in $(PARTITION) $(TOP); do \
 	  grep -q '"verdict": "PASS"' build/signoff/$$level/report.json || { echo "signoff: $$level is not signed off"; exit 1; }; done

@@ -151,9 +151,11 @@ Layer     Width (um)  Pitch (um)   Use
 ========  ==========  ===========  =================================================
 M9        1.6         50 (bumps)   three straps under each bump column
 M8        1.6         5.0          VDD and VSS alternate
-M7        0.544       as planned   the partition's 20 straps per rail in every
-                                   column, one of each rail in each channel and
-                                   both rails in each end band
+M7        0.544       20.057       seven per rail per column over the spine, the
+                                   channels and the bands, with one of each rail in
+                                   each channel and both rails in each end band
+M7 (over  0.544       as planned   the partition's own 20 per rail, in place of the
+copies)                            others, landing on its M6 straps
 M5, M6    as above    as above     in the spine, channels and bands
 M1, M2    0.018       0.54         rails
 ========  ==========  ===========  =================================================

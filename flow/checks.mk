@@ -7,12 +7,20 @@ PARTITION_CHAINS ?= build/ecs_partition/scan_chains.txt
 CHECK_JOBS ?= 3
 SHELL := /bin/bash
 
-.PHONY: scan-sim-partition reset-sim mbist-sim-partition sim-check-cases
+TOP_NETLIST ?= build/ecs_top/final.v
+TOP_CHAINS ?= build/ecs_top/scan_chains.txt
+
+.PHONY: scan-sim-partition scan-sim-top reset-sim mbist-sim-partition sim-check-cases
 
 # Shift patterns through the partition's nine chains
 scan-sim-partition: $(PARTITION_NETLIST) $(PARTITION_CHAINS)
 	$(CHECKS_PYTHON) scripts/scan_shift.py --top ecs_partition --netlist $(PARTITION_NETLIST) --chains $(PARTITION_CHAINS) \
 	  --expect-chains 9 --jobs $(CHECK_JOBS) --work $(CHECKS_DIR)/scan_partition
+
+# Shift patterns through all 86 chains of the top: its own 14 and the nine of each of the eight partitions
+scan-sim-top: $(TOP_NETLIST) $(TOP_CHAINS) $(PARTITION_NETLIST) $(PARTITION_CHAINS)
+	$(CHECKS_PYTHON) scripts/scan_shift.py --top ecs_top --netlist $(TOP_NETLIST) --netlist $(PARTITION_NETLIST) \
+	  --chains $(TOP_CHAINS) --replicate $(PARTITION_CHAINS):8 --expect-chains 86 --jobs $(CHECK_JOBS) --work $(CHECKS_DIR)/scan_top
 
 # Reset the top's RTL from unknown inputs
 reset-sim:

@@ -4,26 +4,27 @@ TOP_CORES ?= 4
 TOP_SDC := constraints/$(TOP)_func.sdc
 TOP_LEF := $(TOP_DIR)/$(PARTITION).lef
 TOP_COMMON := $(OPENROAD_COMMON) flow/top_grid.tcl
+# The M7 straps that the partition's grid asks of the top
+PARTITION_LANDINGS := $(PARTITION_DIR)/landing_xs.txt
 
-.PHONY: abstract-top floorplan-top place-top
+.PHONY: abstract-top floorplan-top place-top power-sources
 
 # Run an OpenROAD stage of the top with its log
 define top_stage
 	@echo "flow: $(notdir $@)"
 	@/usr/bin/time -f "flow: $(notdir $@) took %e s" env OUT_DIR=$(TOP_DIR) NUM_CORES=$(TOP_CORES) SDC=$(TOP_SDC) \
-	  PARTITION_LEF=$(TOP_LEF) $(OPENROAD) $(1) > $(TOP_DIR)/$(basename $(notdir $@)).log 2>&1 || \
+	  PARTITION_LEF=$(TOP_LEF) PARTITION_LANDINGS=$(PARTITION_LANDINGS) $(OPENROAD) $(1) > $(TOP_DIR)/$(basename $(notdir $@)).log 2>&1 || \
 	  { tail -20 $(TOP_DIR)/$(basename $(notdir $@)).log; exit 1; }
 	@grep "^top_" $(TOP_DIR)/$(basename $(notdir $@)).log || true
 endef
 
-# Partition abstract from its placed database
+# Partition abstract: the routed partition's own LEF view
 abstract-top: $(TOP_LEF)
 
-$(TOP_LEF): $(PARTITION_DIR)/place.odb flow/top_abstract.tcl
+PARTITION_LEF_VIEW ?= $(PARTITION_DIR)/$(PARTITION).lef
+$(TOP_LEF): $(PARTITION_LEF_VIEW)
 	@mkdir -p $(TOP_DIR)
-	@env PARTITION_ODB=$< OUT_DIR=$(TOP_DIR) $(OPENROAD) flow/top_abstract.tcl > $(TOP_DIR)/abstract.log 2>&1 || \
-	  { tail -20 $(TOP_DIR)/abstract.log; exit 1; }
-	@grep "^top_" $(TOP_DIR)/abstract.log
+	cp $< $@
 
 # SLVT share of the top's own cells
 $(TOP_DIR)/synth_vt.txt: $(TOP_DIR)/synth.v scripts/vt_share.py
@@ -32,12 +33,18 @@ $(TOP_DIR)/synth_vt.txt: $(TOP_DIR)/synth.v scripts/vt_share.py
 # Floorplan and power grid
 floorplan-top: $(TOP_DIR)/pdn.odb $(TOP_DIR)/synth_vt.txt
 
-$(TOP_DIR)/floorplan.inputs: $(TOP_DIR)/synth.v $(TOP_LEF) flow/top_floorplan.tcl $(TOP_COMMON) FORCE
+$(TOP_DIR)/floorplan.inputs: $(TOP_DIR)/synth.v $(TOP_LEF) $(PARTITION_LANDINGS) flow/top_floorplan.tcl $(TOP_COMMON) FORCE
 	$(stamp)
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.inputs
 	$(call top_stage,flow/top_floorplan.tcl)
 
-$(TOP_DIR)/pdn.inputs: $(TOP_DIR)/floorplan.odb flow/top_pdn.tcl $(TOP_COMMON) FORCE
+# Scan flops in place of the top's own flops, the reset synchronizers' aside
+$(TOP_DIR)/scan_swap.inputs: $(TOP_DIR)/floorplan.odb flow/top_scan_swap.tcl $(TOP_COMMON) FORCE
+	$(stamp)
+$(TOP_DIR)/scan_swap.odb: $(TOP_DIR)/scan_swap.inputs
+	$(call top_stage,flow/top_scan_swap.tcl)
+
+$(TOP_DIR)/pdn.inputs: $(TOP_DIR)/scan_swap.odb $(PARTITION_LANDINGS) flow/top_pdn.tcl $(TOP_COMMON) FORCE
 	$(stamp)
 $(TOP_DIR)/pdn.odb: $(TOP_DIR)/pdn.inputs
 	$(call top_stage,flow/top_pdn.tcl)
@@ -50,7 +57,19 @@ $(TOP_DIR)/global_place.inputs: $(TOP_DIR)/pdn.odb $(TOP_SDC) flow/top_place.tcl
 $(TOP_DIR)/global_place.odb: $(TOP_DIR)/global_place.inputs
 	$(call top_stage,flow/top_place.tcl)
 
+# Scan chains stitched by location on the global placement
+$(TOP_DIR)/scan_stitch.inputs: $(TOP_DIR)/global_place.odb $(TOP_SDC) flow/top_scan_stitch.tcl $(TOP_COMMON) FORCE
+	$(stamp)
+$(TOP_DIR)/scan_stitch.odb: $(TOP_DIR)/scan_stitch.inputs
+	$(call top_stage,flow/top_scan_stitch.tcl)
+
 $(TOP_DIR)/global_place.png: $(TOP_DIR)/global_place.odb flow/top_picture.tcl
 	@env QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-root OUT_DIR=$(TOP_DIR) STAGE=global_place \
 	  $(OPENROAD) flow/top_picture.tcl > $(TOP_DIR)/picture.log 2>&1 || { tail -20 $(TOP_DIR)/picture.log; exit 1; }
 	@echo "flow: picture in $@"
+
+# Copy the feed points of the top's grid into both sign-off configurations: the bumps for the top,
+# the M7 landings for the partition
+power-sources: $(TOP_DIR)/pdn.odb scripts/power_sources.py
+	$(PYTHON) scripts/power_sources.py $(TOP_DIR)/partition_landings.toml signoff/ecs_partition.toml
+	$(PYTHON) scripts/power_sources.py $(TOP_DIR)/power_sources.toml signoff/ecs_top.toml

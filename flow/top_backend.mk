@@ -7,7 +7,7 @@ TOP_BACKEND_COMMON := $(OPENROAD_COMMON) flow/corners.tcl flow/top_backend.tcl
 # The routed partition's timing views, which also give its clock insertion delay
 PARTITION_VIEWS := $(PARTITION_DIR)/$(PARTITION)_SS.lib $(PARTITION_DIR)/$(PARTITION)_FF.lib
 
-.PHONY: cts-top route-top
+.PHONY: cts-top route-top detail-route-top finish-top gds-top
 
 # Run a back-end stage of the top with its log, printing the stage's own progress lines
 define top_backend_stage
@@ -21,7 +21,7 @@ endef
 # Legalization, the clock trunk and trees, and setup and hold repair at SS and FF
 cts-top: $(TOP_DIR)/cts.odb
 
-$(TOP_DIR)/cts.inputs: $(TOP_DIR)/global_place.odb $(PARTITION_VIEWS) $(TOP_SDC) flow/top_cts.tcl $(TOP_BACKEND_COMMON) FORCE
+$(TOP_DIR)/cts.inputs: $(TOP_DIR)/scan_stitch.odb $(PARTITION_VIEWS) $(TOP_SDC) flow/top_cts.tcl $(TOP_BACKEND_COMMON) FORCE
 	$(stamp)
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.inputs
 	$(call top_backend_stage,flow/top_cts.tcl,cts)
@@ -33,3 +33,42 @@ $(TOP_DIR)/route.inputs: $(TOP_DIR)/cts.odb $(PARTITION_VIEWS) $(TOP_SDC) flow/t
 	$(stamp)
 $(TOP_DIR)/global_route.odb: $(TOP_DIR)/route.inputs
 	$(call top_backend_stage,flow/top_route.tcl,route)
+
+# Detailed route on the global route's guides
+detail-route-top: $(TOP_DIR)/route.odb
+
+$(TOP_DIR)/detail_route.inputs: $(TOP_DIR)/global_route.odb flow/top_detail_route.tcl $(TOP_BACKEND_COMMON) FORCE
+	$(stamp)
+$(TOP_DIR)/route.odb: $(TOP_DIR)/detail_route.inputs
+	$(call top_backend_stage,flow/top_detail_route.tcl,detail_route)
+
+# Fill, final database, DEF, netlist and parasitics
+finish-top: $(TOP_DIR)/final.odb
+
+PARTITION_ALL_VIEWS := $(foreach corner,SS TT FF,$(PARTITION_DIR)/$(PARTITION)_$(corner).lib)
+$(TOP_DIR)/finish.inputs: $(TOP_DIR)/route.odb $(PARTITION_ALL_VIEWS) flow/top_finish.tcl $(TOP_BACKEND_COMMON) FORCE
+	$(stamp)
+$(TOP_DIR)/final.odb: $(TOP_DIR)/finish.inputs
+	$(call top_backend_stage,flow/top_finish.tcl,finish)
+
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb
+
+# GDS: the top streamed from its DEF with the kit's cells, then the routed partition's layout put in
+gds-top: $(TOP_DIR)/final.gds
+
+TOP_LEFS := $(PARTITION_LEFS) $(TOP_LEF)
+$(TOP_DIR)/gds.inputs: $(TOP_DIR)/final.def $(PARTITION_DIR)/final.gds flow/top_gds.py FORCE
+	$(stamp)
+$(TOP_DIR)/final.gds: $(TOP_DIR)/gds.inputs
+	@echo "flow: $(notdir $@)"
+	@$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(TOP_DIR)/klayout.lyt --reference-dir $(TOP_DIR) --lef-files $(TOP_LEFS)
+	@/usr/bin/time -f "flow: top stream took %e s" env GDS_ALLOW_EMPTY='fakeregfile.*|ecs_partition' $(KLAYOUT) -zz \
+	  -rd design_name=$(TOP) -rd in_def=$(TOP_DIR)/final.def -rd in_files="$(CELL_GDS)" \
+	  -rd seal_file= -rd out_file=$(TOP_DIR)/top_stream.gds -rd tech_file=$(TOP_DIR)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_DIR)/gds.log 2>&1 || { tail -20 $(TOP_DIR)/gds.log; rm -f $(TOP_DIR)/top_stream.gds; exit 1; }
+	@grep "ERROR\|WARNING" $(TOP_DIR)/gds.log || true
+	@$(KLAYOUT) -zz -rd top_gds=$(TOP_DIR)/top_stream.gds -rd partition_gds=$(PARTITION_DIR)/final.gds \
+	  -rd out_gds=$(TOP_DIR)/final_merged.gds -r flow/top_gds.py >> $(TOP_DIR)/gds.log 2>&1 || { tail -20 $(TOP_DIR)/gds.log; exit 1; }
+	@grep "^top_gds" $(TOP_DIR)/gds.log
+	@mv $(TOP_DIR)/final_merged.gds $@

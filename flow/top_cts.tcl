@@ -7,7 +7,7 @@ set_thread_count $::env(NUM_CORES)
 
 read_corner_liberty {SS FF}
 read_partition_views {SS FF}
-read_db $out_dir/global_place.odb
+read_db $out_dir/scan_stitch.odb
 write_flow_constraints $::env(SDC) $out_dir/flow.sdc
 read_constraints $out_dir/flow.sdc
 source $platform_dir/setRC.tcl

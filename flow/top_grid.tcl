@@ -2,6 +2,7 @@
 
 # Strap sizes; the M5 and M6 straps in the spine follow the partition's
 set m7_width 0.544
+set m7_landings 7
 set m89_width 1.6
 set m8_pitch 10.0
 set bump_pitch 50.0
@@ -36,30 +37,32 @@ proc partition_landing_plan {} {
   return $plan
 }
 
-# List the M7 strap centres of each rail across the die. Over each column of partitions the straps lie
-# where the partition asks for them, so that every copy, R0 or MX, is fed at the same x. Each channel
-# between columns gets one VDD and one VSS strap, a quarter of the channel in from each side, and
-# each end band both rails, 1.2 and 2.3 um in from the die's edge, clear of the pins there.
+# List the core grid's M7 strap centres of each rail, which feed the spine, channels and bands. The
+# straps repeat with the column pitch, seven to a rail. One VDD and one VSS strap of each seven fall in
+# the channel east of a partition, a quarter of the channel in from each side. Straps within 1 um of
+# the west and east die edges are dropped for the pins there, and each end band gets both rails. Over
+# the partitions, the partitions' own M7 straps take their place.
 proc m7_straps {die_width end_band partition_width column_pitch} {
-  set landing_plan [partition_landing_plan]
-  set columns [expr {int(round(($die_width - 2 * $end_band + $column_pitch - $partition_width) / $column_pitch))}]
+  global m7_landings
+  set pitch [expr {$column_pitch / $m7_landings}]
   set channel_width [expr {$column_pitch - $partition_width}]
-  set plan [dict create VDD [list 2.3 [expr {$die_width - 2.3}]] VSS [list 1.2 [expr {$die_width - 1.2}]]]
-  for {set column 0} {$column < $columns} {incr column} {
-    set origin [expr {$end_band + $column * $column_pitch}]
-    foreach net {VDD VSS} {
-      foreach x [dict get $landing_plan $net] {
-        dict lappend plan $net [expr {$origin + $x}]
+  set channel_centre [expr {$end_band + $partition_width + $channel_width / 2.0}]
+  set plan [dict create]
+  foreach net {VDD VSS} side {-1 1} west_x {2.3 1.2} {
+    set x [expr {fmod($channel_centre + $side * $channel_width / 4.0, $pitch)}]
+    set positions {}
+    for {} {$x < $die_width - 1.0} {set x [expr {$x + $pitch}]} {
+      if {$x > 1.0} {
+        lappend positions $x
       }
     }
-    if {$column < $columns - 1} {
-      set channel_west [expr {$origin + $partition_width}]
-      dict lappend plan VDD [expr {$channel_west + $channel_width / 4.0}]
-      dict lappend plan VSS [expr {$channel_west + 3.0 * $channel_width / 4.0}]
+    if {[lindex $positions 0] > $end_band} {
+      set positions [linsert $positions 0 $west_x]
     }
-  }
-  foreach net {VDD VSS} {
-    dict set plan $net [lsort -real [dict get $plan $net]]
+    if {[lindex $positions end] < $die_width - $end_band} {
+      lappend positions [expr {$die_width - $west_x}]
+    }
+    dict set plan $net $positions
   }
   return $plan
 }

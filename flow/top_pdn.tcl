@@ -63,14 +63,15 @@ foreach net {VDD VSS} start {0.5 1.5} {
     -offset [expr {$spine_lly - $core_lly + $first}] -number_of_straps $count
 }
 
-# Cross every column on M7 at the planned landings
+# Cross the spine, channels and bands on M7
 set m7_plan [m7_straps $die_width [lindex $column_origins 0] $partition_width $column_pitch]
 dict for {net positions} $m7_plan {
   foreach x $positions {
     add_pdn_stripe -grid top -layer M7 -nets $net -width $m7_width -pitch $column_pitch -offset $x \
       -number_of_straps 1
   }
-  puts [format "top_pdn: %d M7 straps %.3f um wide on %s" [llength $positions] $m7_width $net]
+  puts [format "top_pdn: %d core M7 straps %.3f um wide on %s, %.3f um apart" \
+    [llength $positions] $m7_width $net [expr {$column_pitch / $m7_landings}]]
 }
 
 # Lay the bump array over the die, centred, VDD and VSS in alternating columns
@@ -103,11 +104,20 @@ add_pdn_connect -grid top -layers {M2 M7}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# Land the M7 straps on each partition's M6 straps. The halo keeps the core grid's rails and straps
-# off the partitions' pin edges.
+# Give each partition the M7 straps that it asks for, landing on its M6 straps, in place of the core
+# grid's over it. The offsets count from the partition's west edge, which R0 and MX share. The halo
+# keeps the core grid's rails and straps off the partitions' pin edges.
+set landing_plan [partition_landing_plan]
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells ecs_partition \
   -halo [list 0 $partition_halo_y 0 $partition_halo_y]
+foreach net {VDD VSS} {
+  foreach x [dict get $landing_plan $net] {
+    add_pdn_stripe -grid partitions -layer M7 -nets $net -width $m7_width -pitch $partition_width \
+      -offset $x -number_of_straps 1
+  }
+}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M7 M8}
 
 pdngen
 
@@ -151,19 +161,34 @@ foreach net {VDD VSS} {
 }
 close $sources
 
-# Write the partition's landing points: every crossing of a top M7 strap with the partition's
-# own M6 strap of the same rail, in the partition's coordinates
-set origin [lindex $column_origins 0]
+# Write the partition's landing points: every crossing of one of its M7 straps with its own M6 strap of
+# the same rail, in the partition's coordinates, after checking that the straps over the first
+# partition lie where the plan puts them
+set first [lindex $partitions 0]
+set first_box [$first getBBox]
+foreach net {VDD VSS} {
+  set found {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M7"} {
+        continue
+      }
+      set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+      if {$x > [$first_box xMin] && $x < [$first_box xMax] && [$sbox yMin] < [$first_box yMax] && [$sbox yMax] > [$first_box yMin]} {
+        lappend found [format %.3f [microns [expr {$x - [$first_box xMin]}]]]
+      }
+    }
+  }
+  set found [lsort -unique -real $found]
+  set planned [lsort -real [lmap x [dict get $landing_plan $net] {format %.3f $x}]]
+  if {$found ne $planned} {
+    error "top_pdn: $net M7 straps over [$first getName] at x = $found, planned $planned"
+  }
+}
 set landings [open $out_dir/partition_landings.toml w]
 puts $landings "# M7 landing points on ecs_partition's M6 straps, written by flow/top_pdn.tcl"
 puts $landings "\[power\]"
 foreach net {VDD VSS} {
-  set strap_xs {}
-  foreach x [dict get $m7_plan $net] {
-    if {$x - $m7_width / 2.0 > $origin + 0.54 && $x + $m7_width / 2.0 < $origin + $partition_width - 0.54} {
-      lappend strap_xs [expr {$x - $origin}]
-    }
-  }
   set points {}
   set mterm [$partition_master findMTerm $net]
   foreach mpin [$mterm getMPins] {
@@ -172,14 +197,14 @@ foreach net {VDD VSS} {
         continue
       }
       set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-      foreach x $strap_xs {
+      foreach x [dict get $landing_plan $net] {
         lappend points [format {["M6", %.3f, %.3f]} $x $y]
       }
     }
   }
   puts $landings "sources.$net = \[\n  [join $points ",\n  "]\n\]"
   puts [format "top_pdn: %s lands on the partition at x = %s um, %d points" $net \
-    [join [lmap x $strap_xs {format %.3f $x}] " "] [llength $points]]
+    [join [dict get $landing_plan $net] " "] [llength $points]]
 }
 close $landings
 

@@ -83,7 +83,7 @@ OpenROAD-flow-scripts where it lies (`FLOW_HOME`, default
   signed off
 - Yosys with `read_slang`, OpenROAD and OpenSTA
 - Verilator 5 and Icarus Verilog
-- KLayout, Python 3 and GNU make
+- KLayout, Python 3 with numpy, and GNU make
 
 ## Test command
 
