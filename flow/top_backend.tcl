@@ -30,10 +30,11 @@ proc partition_insertion {corner} {
 
 # Put every loose cell that stands inside a region into that region's group, and with it every loose
 # cell off the rows whose nearest rows lie in the region, such as a repeater that repair put over a
-# partition beside the spine. Move every member that global placement left outside its region to the
-# region's nearest edge. The legalizer fences regions and moves a cell at most 27 um, so a loose cell
-# would be pushed out of the region, up to 50 um at the root arbiters, and a stray member would not
-# get back.
+# partition beside the spine, up to half a partition's height away. Move every member that global
+# placement left outside its region to the region's nearest edge. The legalizer fences regions, so a
+# loose cell would be pushed out of the region, up to 50 um at the root arbiters, and a stray member
+# would not get back. It is allowed to move a cell 27 um sideways and 54 um up or down, since repair
+# puts repeaters over the partitions up to 27 um from the spine.
 proc join_regions {tag stage} {
   global block
   set boxes {}
@@ -47,7 +48,7 @@ proc join_regions {tag stage} {
   }
   set row_height [[[lindex [$block getRows] 0] getBBox] dy]
   set core_y [[$block getCoreArea] yMin]
-  set reach [expr {13.5 * [$block getDbUnitsPerMicron]}]
+  set reach [expr {46.0 * [$block getDbUnitsPerMicron]}]
   set joined [dict create]
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
@@ -105,7 +106,7 @@ proc join_regions {tag stage} {
 # Legalize, stopping on any violation
 proc legalize {tag stage} {
   join_regions $tag $stage
-  detailed_placement
+  detailed_placement -max_displacement {500 200}
   set violations [check_placement -verbose]
   if {$violations > 0} {
     error "$tag: $stage: $violations placement violations"

@@ -199,8 +199,10 @@ proc group_area {insts} {
   return $area
 }
 
-# Make inclusive regions, which hold their members and still take repair and clock buffers
-set region_utilization 0.5
+# Make inclusive regions, which hold their members and still take repair and clock buffers. At 50% the
+# root region, which the spine's through wires also cross, overflowed the global route once scan was
+# stitched, so the regions are sized for 35%.
+set region_utilization 0.35
 proc make_region {name insts llx lly urx ury} {
   global block dbu
   set region [odb::dbRegion_create $block $name]

@@ -100,10 +100,11 @@ proc remove_dangling {block net} {
   }
 }
 
-# Order a group of flops in columns 8 um wide, west to east, running north and south in turn
+# Order a group of flops in columns 2 um wide, west to east, running north and south in turn, which
+# keeps a hop in the dense root region under about 1 um
 proc snake_order {group} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set width [expr {8 * $dbu}]
+  set width [expr {2 * $dbu}]
   set columns [dict create]
   foreach entry $group {
     dict lappend columns [expr {[lindex $entry 1] / $width}] $entry
