@@ -50,7 +50,7 @@ $(TOP_DIR)/pdn.odb: $(TOP_DIR)/pdn.inputs
 	$(call top_stage,flow/top_pdn.tcl)
 
 # Global placement around the fixed partitions, and its picture
-place-top: $(TOP_DIR)/global_place.odb $(TOP_DIR)/global_place.png
+place-top: $(TOP_DIR)/scan_stitch.odb $(TOP_DIR)/global_place.png
 
 $(TOP_DIR)/global_place.inputs: $(TOP_DIR)/pdn.odb $(TOP_SDC) flow/top_place.tcl $(TOP_COMMON) FORCE
 	$(stamp)

@@ -17,6 +17,9 @@ partition, routed            detailed route   +65     0      +7.6     0         
 top, partitions as boxes     global place     +148    0      -        -         -      3,490
 top, clock trunk             clock tree       +22     0      +10      -         -      -
 top, routed globally         global route     +5.6    0      +10      0         -      -
+partition, new grid          sign-off         +68     0      +9.0     0         0      -
+top, scan stitched           clock tree       +14.1   0      +9.8     -         -      -
+top, scan stitched           global route     -       -      -        143,623   -      -
 ===========================  ===============  ======  =====  =======  ========  =====  =========
 
 Cell area is the synthesized cell area without macros. Hold is the worst
@@ -33,3 +36,5 @@ Records
 * Partition clock tree and routing: the routed partition at SS and FF.
 * Partition grid and landings: the first pass's drop, its cause, and the
   landing plans that were estimated.
+* Top global route after scan: the overflow that the top's scan brought,
+  and what was tried.

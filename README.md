@@ -9,69 +9,70 @@ sets for each destination. It is built from one hardened partition,
 between the rows. Each partition serves eight ingresses with a 128-slot
 credit wheel per ingress in a two-port register file macro.
 
-![Top after global placement, with the eight partitions as abstracts](runs/pictures/top_global_place.png)
+![Routed partition, second pass](runs/pictures/partition_route.png)
 
-The picture is the top after global placement (`make place-top`), with the
-partitions as their abstracts, the root arbiters at the spine's centre, the
-rate unit and APB at its west end and the grant registers at its east end.
+The picture is the routed partition of the second pass (`make
+finish-partition`), with its eight wheel macros along the outer edge.
 
-The design is not signed off. The partition is routed, with its GDS and
-timing views, and its whole sign-off run passes every check but the static
-drop, three slew limits and the locked throughput goal. The top is placed
-with its clock trunk and routed globally without overflow, and is not
-yet routed in detail (see Status).
+The design is not signed off. The partition's whole sign-off run ends
+SIGNOFF OPEN: every check passes, and only the locked throughput goal,
+which misstates the requirement at two lookup ports, stays open. The top
+is placed with its scan chains and clock trunk, but its global route
+overflows since its scan was stitched, so it has no detailed route, GDS
+or sign-off run yet (see Status).
 
 ## Targets and results
 
-Figures of the partition come from its whole sign-off run
-(`signoff run signoff/ecs_partition.toml --record`, on the routed
-partition), unless the run column names another. That run ended SIGNOFF
-FAIL on the drop and slew items, which were listed as pending after it
-started, with the throughput goal open. The top is not routed yet.
+Figures of the partition come from its whole sign-off run of the second
+pass (`signoff run signoff/ecs_partition.toml --record`, SIGNOFF OPEN),
+unless the run column names another.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 30 ps | partition +64 ps worst setup slack, every mode; top +148 ps with ideal clocks | partition sign-off; top `make place-top` |
-| Hold at SS and FF | 8 ps uncertainty | partition +7.6 ps worst (FF) | partition sign-off |
-| Clock skew and slew | port registers within 59 ps of their mean; 60 ps clock slew | partition port skew 24 ps, skew 54 ps, clock slew 39 ps, insertion 233 ps at SS | partition sign-off |
-| Throughput, `cycles_per_credit` | 4.02 at two lookup ports (specification); 2.01 locked | 4.00 | bench run `test=workload` |
+| Core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 30 ps | partition +68 ps worst setup slack, every mode; top +14.1 ps after its clock tree | partition sign-off; top `make cts-top` |
+| Hold at SS and FF | 8 ps uncertainty | partition +9.0 ps worst (FF); top +9.8 ps after its clock tree | partition sign-off; `make cts-top` |
+| Clock skew and slew | port registers within 59 ps of their mean; 60 ps clock slew | partition port skew 20 ps, skew 48 ps, clock slew 39 ps, insertion 233 ps at SS | partition sign-off |
+| Throughput, `cycles_per_credit` | 4.02 at two lookup ports (specification); 2.01 locked | 4.00 | partition sign-off, bench run `test=workload` |
 | Slot read to grant at the die edge | 8 cycles | 5 cycles | bench run `test=latency` |
 | Feedback record to interval in every partition | 8 cycles | 7 cycles | bench run `test=latency` |
-| Partition cells | 27,000 estimate, 54,000 ceiling | 31,618 synthesized, 34,463 placed | partition sign-off |
-| Top cells | 16,000 estimate, 32,000 ceiling | 23,208 synthesized | `make synth-top` |
+| Partition cells | 27,000 estimate, 54,000 ceiling | 31,618 synthesized | partition sign-off |
+| Top cells | 16,000 estimate, 32,000 ceiling | 23,216 synthesized | `make synth-top` |
 | SLVT share | at most 25% of cells | partition 12.8%, top 13.5% | `scripts/vt_share.py` in both synthesis runs |
-| Partition utilization | 54% | 54.1% after placement, 57.2% routed with taps and hold buffers | `make place-partition`, partition sign-off |
-| Scan chains | at most 500 flops | partition 9 chains of 408 and 409; top not stitched yet | `make scan-sim-partition` |
+| Partition utilization | 54% | 54.1% after placement | `make place-partition` |
+| Scan chains | at most 500 flops | partition 9 chains of 408 and 409 (shift simulation on the final netlist passes); top 13 clk chains of 490 and 491 and one pclk chain of 85, stitched, not simulated | `make scan-sim-partition`; `make place-top` |
 | Top channels | at most 12 um | 10.3 um | `make floorplan-top` |
-| Top global route | no overflow on the 56.7 um spine | 0 overflow on M2 to M7 | `make route-top` |
-| Static IR drop | 3% per rail at 1.25x workload power (0.8% partition, 1.6% top at its own power) | partition 2.32% VDD, 2.40% VSS (missed); top not measured | partition sign-off |
-| Slew, capacitance, fanout | Liberty's limits | partition: 3 pins over the 0.32 ns slew limit by up to 11 ps (missed) | partition sign-off |
+| Top global route | no overflow on the 56.7 um spine | 143,623 tracks over (missed, after scan); 0 before scan | `make route-top` |
+| Static IR drop | 3% per rail at 1.25x workload power (0.8% partition, 1.6% top at its own power) | partition 0.59% VDD, 0.55% VSS; top not measured | partition sign-off |
+| Slew, capacitance, fanout | Liberty's limits | partition: no pin over, worst slew 0.307 ns | partition sign-off |
 | DRC, LVS, antennas | no class of error beyond a stock block's | partition: DRC and LVS pass, no antenna rule in the kit; top not run | partition sign-off |
 | Equivalence, gate simulation | the final netlist equals the synthesized one and the RTL | partition: pass | partition sign-off |
-| RTL coverage | 90% of lines and branches | 100% lines, 100% branches | `signoff run signoff/ecs_top.toml --only coverage` |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | top 28 of 30 and 19 of 20; partition 30 of 30 and 20 of 20 | `signoff run ... --only mutants` at both levels |
+| MBIST on the final netlist | a planted fault found at its address | partition: clean run passes, a cell fault found in macro 5 at address 77, a mask fault in macro 2 | `make mbist-sim-partition` |
+| RTL coverage | 90% of lines and branches | partition 100% lines, 100% branches | partition sign-off |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | partition and top pass their mutant checks | partition sign-off; `make ci` |
 
 ## Status
 
 Closed: the specification, interface and review table; the RTL of both
 levels at full size; the cycle-accurate reference model; the self-checking
-testbench (twelve runs, which pass at both levels through `signoff run
---only lock,design,bench`), the mutant and coverage checks and six planted
-design faults that the testbench catches; the scan shift, four-state reset
-and MBIST netlist simulations; the constraints of both levels in all three
-modes; the partition from synthesis to GDS and timing views at 850 MHz,
-with setup and hold met in every mode at SS, TT and FF, DRC, LVS,
-equivalence and gate-level simulation passing; synthesis, floorplan, power
-grid, placement, clock trunk and global route of the top.
+testbench, the mutant and coverage checks and six planted design faults
+that the testbench catches; the constraints of both levels in all three
+modes; the partition from synthesis to GDS, LEF and SS, TT and FF timing
+views, each view written in a session of its own, through its whole
+sign-off run with every check passing; its grid planned from the wheel
+macros (run record on the partition grid), with the top's M7 straps laid
+where the partition asks for them; the partition's scan shift and MBIST
+simulations on its final netlist; the top's synthesis, floorplan, grid,
+placement, scan swap and stitching, and clock trunk.
 
-Open, each listed in `signoff/pending` where the sign-off command measures
-it: the partition's static drop (2.4% against its 0.8% share, worst at the
-outermost wheel macros), three slew limits missed by up to 11 ps, the top's
-routing, GDS and sign-off run, the top's scan stitching, flat timing across
-both levels and the summed drop. The locked throughput limit of 2.01 holds
-only at four lookup ports, while the first synthesis set two, so that goal
-stands in `signoff/pending`. `make signoff` stops at the top's missing
-detailed route and GDS stages.
+Open: the top's global route overflows since its scan was stitched (run
+record on the top global route), so the top's detailed route, GDS,
+sign-off run, scan shift simulation through all 86 chains, flat timing
+across both levels and the summed drop (`make ir-sum`) have not run. The
+top's stages for them are written but not yet run. The RTL is not
+frozen, since the top's runs may still call for an RTL change. The locked
+throughput limit of 2.01 holds only at four lookup ports, while the first
+synthesis set two, so that goal stands in `signoff/pending` at both
+levels. `make signoff` stops at the top's global route.
 
 ## Tools
 
@@ -102,7 +103,14 @@ levels, and ends with a line `N passed, N failed`. `.ci/run` calls it.
 | `make lookup-ports` | partition cell counts at two and four lookup ports |
 | `make place-partition` | floorplan, scan, power grid and placement of the partition, its picture and floorplan check |
 | `make synth-top` | top netlist with the partition as a black box |
-| `make place-top` | top floorplan, power grid and global placement |
+| `make finish-partition`, `make views-partition`, `make gds-partition` | routed partition, its LEF and SS, TT and FF timing views, and its GDS |
+| `make ir-plan` | the flow's own drop estimate of the partition's grid, with a map per rail |
+| `make place-top` | top floorplan, scan swap, power grid, global placement and scan stitching |
+| `make power-sources` | the bump and landing feed points of the top's grid, copied into both sign-off configurations |
+| `make cts-top`, `make route-top` | top clock trunk and trees, then its global route |
+| `make gds-top` | top detailed route, fill, extraction and GDS with the partition's layout (not yet run) |
+| `make scan-sim-partition`, `make scan-sim-top`, `make mbist-sim-partition` | scan shift and MBIST simulations |
+| `make signoff` | every level from a clean checkout to GDS, then sign-off and the own checks |
 
 Every stage writes a database under `build/` and reruns only when the
 content of its inputs changes. `build/` may be a link to a cache folder.
