@@ -1,6 +1,8 @@
 # Top back end, included by the Makefile after the top's and the partition's rules
 
 TOP_CORES ?= 4
+# Threads of the detailed route, pinned so that it repeats exactly
+TOP_ROUTE_CORES ?= 8
 TOP_SDC ?= constraints/$(TOP)_func.sdc
 TOP_BACKEND_COMMON := $(OPENROAD_COMMON) flow/corners.tcl flow/top_backend.tcl
 
@@ -12,7 +14,7 @@ PARTITION_VIEWS := $(PARTITION_DIR)/$(PARTITION)_SS.lib $(PARTITION_DIR)/$(PARTI
 # Run a back-end stage of the top with its log, printing the stage's own progress lines
 define top_backend_stage
 	@echo "flow: $(notdir $@)"
-	@/usr/bin/time -f "flow: $(notdir $@) took %e s" env OUT_DIR=$(TOP_DIR) NUM_CORES=$(TOP_CORES) SDC=$(TOP_SDC) \
+	@/usr/bin/time -f "flow: $(notdir $@) took %e s" env OUT_DIR=$(TOP_DIR) NUM_CORES=$(or $(3),$(TOP_CORES)) SDC=$(TOP_SDC) \
 	  PARTITION_DIR=$(PARTITION_DIR) QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-root \
 	  $(OPENROAD) $(1) > $(TOP_DIR)/$(2).log 2>&1 || { tail -20 $(TOP_DIR)/$(2).log; exit 1; }
 	@grep "^flow\|^$(notdir $(basename $(1))):" $(TOP_DIR)/$(2).log || true
@@ -37,10 +39,11 @@ $(TOP_DIR)/global_route.odb: $(TOP_DIR)/route.inputs
 # Detailed route on the global route's guides
 detail-route-top: $(TOP_DIR)/route.odb
 
+$(TOP_DIR)/detail_route.inputs: private STAMP_EXTRA = threads $(TOP_ROUTE_CORES)
 $(TOP_DIR)/detail_route.inputs: $(TOP_DIR)/global_route.odb flow/top_detail_route.tcl $(TOP_BACKEND_COMMON) FORCE
 	$(stamp)
 $(TOP_DIR)/route.odb: $(TOP_DIR)/detail_route.inputs
-	$(call top_backend_stage,flow/top_detail_route.tcl,detail_route)
+	$(call top_backend_stage,flow/top_detail_route.tcl,detail_route,$(TOP_ROUTE_CORES))
 
 # Fill, final database, DEF, netlist and parasitics
 finish-top: $(TOP_DIR)/final.odb

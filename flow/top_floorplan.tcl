@@ -199,10 +199,11 @@ proc group_area {insts} {
   return $area
 }
 
-# Make inclusive regions, which hold their members and still take repair and clock buffers. At 50% the
-# root region, which the spine's through wires also cross, overflowed the global route once scan was
-# stitched, so the regions are sized for 35%.
-set region_utilization 0.35
+# Make inclusive regions, which hold their members and still take repair and clock buffers, sized for
+# 50% with every flop counted as its scan twin. With scan, a root region sized for 35% left 169 tracks
+# of overflow at its east edge after the global route's ten rounds, and one sized for 50% left 15: the
+# wider region lengthens the candidate buses inside it more than it eases the crowding.
+set region_utilization 0.50
 proc make_region {name insts llx lly urx ury} {
   global block dbu
   set region [odb::dbRegion_create $block $name]

@@ -17,7 +17,11 @@ set block [ord::get_db_block]
 
 # Keep signals on M2 to M7 and clocks on M4 to M7, since M8 and M9 carry the bump straps
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# Hold back a quarter of M2 to M5 for pin access and detailed routing, but only a tenth of M6 and M7,
+# which carry no cell pins and were 24% and 0.5% used: at a quarter there too, the root region's east
+# edge, where the eastern candidate buses and the grant bus meet it, kept 15 tracks of overflow
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.10
 
 # Route, keeping the result where it overflows so that the congestion map can be read. Rip-up stops
 # after ten rounds, each about two minutes on this die, where the default of fifty would keep a

@@ -15,6 +15,18 @@ if {$scan_enable eq "NULL"} {
 # The reset synchronizers' own flops stay out of the chains: their asynchronous reset must act while
 # scan shifts, and no scan flop of the kit has one
 set exempt_pattern {^u_(reset|preset)_sync\.}
+
+# Count each placement group's members, which the twin must keep: a flop that dropped out of its
+# region would be placed freely, away from the logic that it feeds
+proc group_sizes {} {
+  global block
+  set sizes [dict create]
+  foreach group [$block getGroups] {
+    dict set sizes [$group getName] [llength [$group getInsts]]
+  }
+  return $sizes
+}
+set sizes_before [group_sizes]
 set swapped 0
 set exempt 0
 foreach inst [$block getInsts] {
@@ -37,8 +49,12 @@ foreach inst [$block getInsts] {
       lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
     }
   }
+  set group [$inst getGroup]
   $inst rename "${name}__old"
   set replacement [odb::dbInst_create $block $twin $name]
+  if {$group ne "NULL"} {
+    $group addInst $replacement
+  }
   foreach {pin net} $connections {
     [$replacement findITerm $pin] connect $net
   }
@@ -48,6 +64,13 @@ foreach inst [$block getInsts] {
 }
 if {$exempt != 4} {
   error "top_scan_swap: $exempt reset synchronizer flops left out, expected 4"
+}
+set sizes_after [group_sizes]
+dict for {group size} $sizes_before {
+  if {[dict get $sizes_after $group] != $size} {
+    error "top_scan_swap: group $group has [dict get $sizes_after $group] members after the swap, $size before"
+  }
+  puts "top_scan_swap: group $group keeps its $size members"
 }
 puts "top_scan_swap: $swapped flops swapped to scan flops, $exempt reset synchronizer flops left out"
 
