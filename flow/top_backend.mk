@@ -37,13 +37,19 @@ $(TOP_DIR)/global_route.odb: $(TOP_DIR)/route.inputs
 	$(call top_backend_stage,flow/top_route.tcl,route)
 
 # Detailed route on the global route's guides
-detail-route-top: $(TOP_DIR)/route.odb
+detail-route-top: $(TOP_DIR)/route.odb $(TOP_DIR)/route.png
 
 $(TOP_DIR)/detail_route.inputs: private STAMP_EXTRA = threads $(TOP_ROUTE_CORES)
 $(TOP_DIR)/detail_route.inputs: $(TOP_DIR)/global_route.odb flow/top_detail_route.tcl $(TOP_BACKEND_COMMON) FORCE
 	$(stamp)
 $(TOP_DIR)/route.odb: $(TOP_DIR)/detail_route.inputs
 	$(call top_backend_stage,flow/top_detail_route.tcl,detail_route,$(TOP_ROUTE_CORES))
+
+# The routed top's picture
+$(TOP_DIR)/route.png: $(TOP_DIR)/route.odb flow/top_picture.tcl
+	@QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-root env OUT_DIR=$(TOP_DIR) STAGE=route \
+	  $(OPENROAD) flow/top_picture.tcl > $(TOP_DIR)/picture_route.log 2>&1 || { tail -20 $(TOP_DIR)/picture_route.log; exit 1; }
+	@echo "flow: picture in $@"
 
 # Fill, final database, DEF, netlist and parasitics
 finish-top: $(TOP_DIR)/final.odb

@@ -8,6 +8,24 @@ set_thread_count $::env(NUM_CORES)
 read_corner_liberty {SS TT FF}
 read_partition_views {SS TT FF}
 read_db $out_dir/route.odb
+set block [ord::get_db_block]
+
+# The clock structure's buffers bear the names of the nets that they drive, which one Verilog module
+# cannot hold: give each such buffer a suffix before the netlist is written. A name is not drawn, so
+# the routed layout stays as it is.
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$block findNet $name] eq "NULL"} {
+    continue
+  }
+  if {[$block findInst ${name}_buf] ne "NULL" || [$block findNet ${name}_buf] ne "NULL"} {
+    error "top_finish: ${name}_buf is taken"
+  }
+  $inst rename ${name}_buf
+  incr renamed
+}
+puts "top_finish: $renamed instances renamed from the names of nets"
 set ::clock_tree_built 1
 read_constraints $out_dir/flow.sdc
 source $platform_dir/setRC.tcl

@@ -14,6 +14,16 @@
     always @(posedge CLK) QN <= ~D; \
   endmodule
 
+// Asynchronous set and reset, both active low; the Liberty view's ff group clears its state (QN low)
+// on SETN and presets it (QN high) on RESETN, and gives SETN the last word when both are low
+`define ECS_ASYNC_FLOP(name) \
+  module name (output reg QN, input D, input RESETN, input SETN, input CLK); \
+    always @(posedge CLK or negedge RESETN or negedge SETN) \
+      if (!SETN) QN <= 1'b0; \
+      else if (!RESETN) QN <= 1'b1; \
+      else QN <= ~D; \
+  endmodule
+
 `define ECS_CLOCK_GATE(name) \
   module name (output GCLK, input ENA, input SE, input CLK); \
     reg open; \
@@ -39,6 +49,7 @@
   `ECS_FLOP(DFFHQNx1_ASAP7_75t_``suffix) \
   `ECS_FLOP(DFFHQNx2_ASAP7_75t_``suffix) \
   `ECS_FLOP(DFFHQNx3_ASAP7_75t_``suffix) \
+  `ECS_ASYNC_FLOP(DFFASRHQNx1_ASAP7_75t_``suffix) \
   `ECS_CLOCK_GATE(ICGx1_ASAP7_75t_``suffix) \
   `ECS_CLOCK_GATE(ICGx2_ASAP7_75t_``suffix) \
   `ECS_CLOCK_GATE(ICGx3_ASAP7_75t_``suffix) \
