@@ -30,20 +30,48 @@ stitching and 804,223 um with the second, so the scan wiring and the
 wider regions account for part of the demand but not for an overflow of
 this size.
 
-Two more causes were examined on the clock-tree database and are not yet
-in the flow:
+Cause and cure
+--------------
 
-* The core grid joins every row's rails to each M7 strap by a via stack,
-  also in the spine, where the M5 and M6 straps already join them. Those
-  stacks cut the spine's horizontal tracks at 58 places. Removing them in
-  the spine took 28,800 vias and pads off, but left the rails of the west
-  end band at the spine's edges without a feed (check_power_grid), so the
-  end bands must keep theirs. The effect on the overflow was not measured.
-* A layer adjustment of 0.15 in place of 0.25 was started and stopped
-  before its result, for time.
+The cause was found in the placement of the scan flops, not in the scan
+wiring. The top's scan swap (``flow/top_scan_swap.tcl``) made each scan twin
+as a new instance under the flop's name, and the new instance did not
+inherit the flop's placement group. 4,620 root arbiter flops, and the flops
+of the west and east logic, were then placed freely: some in the middle
+channel and beside the partitions, with repeaters from repair in the
+channels, so that 42,145 of the 69,377 tracks of overflow that the report
+lists stood in gcells over the partitions, which have no capacity, on nets
+between two such cells below the spine. The swap now adds each twin to its
+flop's group and stops when a group's size changes (root 15,268, west 5,811
+and east 944 members before and after).
 
-Next steps are to keep the stacks out of the spine but in the bands, to
-measure the root arbiters' own pin density against the plan's spine
-sizing, which counted only the signals crossing the spine and not the
-scan and repair nets, and to judge each change at global route before
-detailed routing starts.
+Each change below was judged at global route on the same clock tree
+database, ten rounds, four threads:
+
+=================================================  ==============  =========  ===========
+Global route                                       Total overflow  Wire (um)  Router time
+=================================================  ==============  =========  ===========
+Scan, groups lost, regions at 35% (before)         143,623         1,056,173  2 h 05 min
+Groups kept, regions at 35%, M2 to M7 at 0.25      169             832,584    4 min 39 s
+Groups kept, regions at 50%, M2 to M7 at 0.25      15              821,524    4 min 31 s
+Groups kept, regions at 50%, M6 and M7 at 0.10     0               805,480    3 min 24 s
+=================================================  ==============  =========  ===========
+
+In the second and third rows the overflow lies only at the root region's
+east edge, horizontally (x 320 to 350 um), where the eastern candidate
+buses and the grant bus enter it; the wider region of the second row
+lengthened the buses inside it more than it eased them. M6 was 24% and M7
+0.5% used, and neither carries a cell pin, so the last row holds back a
+tenth of their tracks in place of a quarter, and keeps a quarter on M2 to
+M5. That is the committed stage (``make route-top``): zero overflow on
+every layer before and after repair, worst setup slack +23.4 ps at SS and
+worst hold slack +10.0 ps at FF on the global route's parasitics.
+
+.. image:: pictures/top_congestion.png
+
+The map is of that run. The root region at the spine's centre is the most
+used part; the partitions are abstracts and show as fully blocked.
+
+The rail via stacks in the spine, which an earlier examination named as a
+further cause, were left as they are: with the groups kept, the route
+converged without removing them.
