@@ -75,6 +75,16 @@ flag that is already set, and two act only while the refresh lane fills
 after a reset, where the refresh sweep rewrites every table entry before
 the wheel sweep ends and any lookup happens.
 
+Coverage and RTL freeze
+-----------------------
+
+``signoff`` measures coverage of the RTL by the testbench: 100% of lines
+and 100% of branches at both levels (430 lines and 171 branches at the
+top), in the partition's second-pass run and the top's first whole run.
+The RTL is frozen at commit 3a14b22, the last that changed ``rtl/``; those
+runs called for no RTL change. A later RTL change needs a reason from a
+report, a review or a failing test.
+
 Own checks
 ----------
 
@@ -109,4 +119,5 @@ Not tested
   fault is a stuck-on bit.
 * Scan capture and ``test_mode`` beyond the reset bypass are not simulated;
   scan shift is covered by its own check.
-* Coverage of lines and branches has not been measured yet.
+* Scan capture through the top's 86 chains is not simulated; their shift
+  is (``make scan-sim-top``).

@@ -20,6 +20,8 @@ top, routed globally         global route     +5.6    0      +10      0         
 partition, new grid          sign-off         +68     0      +9.0     0         0      -
 top, scan stitched           clock tree       +14.1   0      +9.8     -         -      -
 top, scan stitched           global route     -       -      -        143,623   -      -
+top, groups kept             global route     +23.4   0      +10.0    0         -      -
+top, routed                  sign-off         +73     0      -22.2    0         fail   5,077
 ===========================  ===============  ======  =====  =======  ========  =====  =========
 
 Cell area is the synthesized cell area without macros. Hold is the worst
@@ -37,4 +39,6 @@ Records
 * Partition grid and landings: the first pass's drop, its cause, and the
   landing plans that were estimated.
 * Top global route after scan: the overflow that the top's scan brought,
-  and what was tried.
+  its cause and cure.
+* Top first pass: route, GDS and sign-off: the top's detailed route,
+  GDS, first whole sign-off run, flat timing and summed drop.

@@ -14,40 +14,51 @@ credit wheel per ingress in a two-port register file macro.
 The picture is the routed partition of the second pass (`make
 finish-partition`), with its eight wheel macros along the outer edge.
 
+![Routed top, first pass](runs/pictures/top_route.png)
+
+The routed top of the first pass (`make gds-top`): the eight partitions as
+abstracts in two rows, and the spine between them with the root region
+shaded at its centre.
+
 The design is not signed off. The partition's whole sign-off run ends
 SIGNOFF OPEN: every check passes, and only the locked throughput goal,
 which misstates the requirement at two lookup ports, stays open. The top
-is placed with its scan chains and clock trunk, but its global route
-overflows since its scan was stitched, so it has no detailed route, GDS
-or sign-off run yet (see Status).
+is routed (zero global-route overflow, zero router violations) and
+streamed with the partitions' layout, and its first whole sign-off run
+ends SIGNOFF FAIL: hold on scan-in pins, removal in the shift mode, slew
+at SS, static drop, DRC on the clock trunk's wires and the grid's V6
+arrays, and crossings (whose entries were written after the run) are
+missed, each listed in `signoff/pending` (see Status).
 
 ## Targets and results
 
 Figures of the partition come from its whole sign-off run of the second
 pass (`signoff run signoff/ecs_partition.toml --record`, SIGNOFF OPEN),
-unless the run column names another.
+and the top's from its first whole sign-off run (`signoff run
+signoff/ecs_top.toml --record`, SIGNOFF FAIL), unless the run column names
+another.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 30 ps | partition +68 ps worst setup slack, every mode; top +14.1 ps after its clock tree | partition sign-off; top `make cts-top` |
-| Hold at SS and FF | 8 ps uncertainty | partition +9.0 ps worst (FF); top +9.8 ps after its clock tree | partition sign-off; `make cts-top` |
-| Clock skew and slew | port registers within 59 ps of their mean; 60 ps clock slew | partition port skew 20 ps, skew 48 ps, clock slew 39 ps, insertion 233 ps at SS | partition sign-off |
+| Core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 30 ps | partition +68 ps worst setup slack, every mode; top +73 ps; flat across both levels -47.3 ps (func, SS: missed) | both sign-off runs; `make flat-timing` |
+| Hold at SS and FF | 8 ps uncertainty | partition +9.0 ps worst (FF); top -22.2 ps at FF and -14.7 ps at TT on 54 scan-in pins, removal of rst_n -51 ps at SS in shift (missed) | both sign-off runs |
+| Clock skew and slew | port registers within 59 ps of their mean; 60 ps clock slew | partition port skew 20 ps, skew 48 ps, clock slew 39 ps, insertion 233 ps at SS; top port skew 44 ps at SS, clock slew 28 ps at TT | both sign-off runs |
 | Throughput, `cycles_per_credit` | 4.02 at two lookup ports (specification); 2.01 locked | 4.00 | partition sign-off, bench run `test=workload` |
 | Slot read to grant at the die edge | 8 cycles | 5 cycles | bench run `test=latency` |
 | Feedback record to interval in every partition | 8 cycles | 7 cycles | bench run `test=latency` |
 | Partition cells | 27,000 estimate, 54,000 ceiling | 31,618 synthesized | partition sign-off |
-| Top cells | 16,000 estimate, 32,000 ceiling | 23,216 synthesized | `make synth-top` |
+| Top cells | 16,000 estimate, 32,000 ceiling | 23,208 synthesized | top sign-off |
 | SLVT share | at most 25% of cells | partition 12.8%, top 13.5% | `scripts/vt_share.py` in both synthesis runs |
 | Partition utilization | 54% | 54.1% after placement | `make place-partition` |
-| Scan chains | at most 500 flops | partition 9 chains of 408 and 409 (shift simulation on the final netlist passes); top 13 clk chains of 490 and 491 and one pclk chain of 85, stitched, not simulated | `make scan-sim-partition`; `make place-top` |
+| Scan chains | at most 500 flops | partition 9 chains of 408 and 409 (shift simulation on the final netlist passes); top 13 clk chains of 490 and 491 and one pclk chain of 85; the shift simulation through all 86 chains of the final netlists passes (longest 491) | `make scan-sim-partition`; `make scan-sim-top` |
 | Top channels | at most 12 um | 10.3 um | `make floorplan-top` |
-| Top global route | no overflow on the 56.7 um spine | 143,623 tracks over (missed, after scan); 0 before scan | `make route-top` |
-| Static IR drop | 3% per rail at 1.25x workload power (0.8% partition, 1.6% top at its own power) | partition 0.59% VDD, 0.55% VSS; top not measured | partition sign-off |
-| Slew, capacitance, fanout | Liberty's limits | partition: no pin over, worst slew 0.307 ns | partition sign-off |
-| DRC, LVS, antennas | no class of error beyond a stock block's | partition: DRC and LVS pass, no antenna rule in the kit; top not run | partition sign-off |
-| Equivalence, gate simulation | the final netlist equals the synthesized one and the RTL | partition: pass | partition sign-off |
+| Top global route | no overflow on the 56.7 um spine | 0 tracks over on every layer, before and after repair | `make route-top` |
+| Static IR drop | 3% per rail at 1.25x workload power (0.8% partition, 1.6% top at its own power) | partition 0.59% VDD, 0.55% VSS; top 7.34% VDD, 6.57% VSS (missed); summed 7.93% VDD and 7.12% VSS (missed) | both sign-off runs; `make ir-sum` |
+| Slew, capacitance, fanout | Liberty's limits | partition: no pin over, worst slew 0.307 ns; top: 71 pins over at SS, worst 0.42 ns (missed) | both sign-off runs |
+| DRC, LVS, antennas | no class of error beyond a stock block's | partition: DRC and LVS pass, no antenna rule in the kit; top: LVS passes, DRC misses M4.W.3, M5.W.3 and V6.S.1-2-3 | both sign-off runs |
+| Equivalence, gate simulation | the final netlist equals the synthesized one and the RTL | partition and top: pass | both sign-off runs |
 | MBIST on the final netlist | a planted fault found at its address | partition: clean run passes, a cell fault found in macro 5 at address 77, a mask fault in macro 2 | `make mbist-sim-partition` |
-| RTL coverage | 90% of lines and branches | partition 100% lines, 100% branches | partition sign-off |
+| RTL coverage | 90% of lines and branches | partition and top 100% lines, 100% branches | both sign-off runs |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | partition and top pass their mutant checks | partition sign-off; `make ci` |
 
 ## Status
@@ -59,20 +70,35 @@ that the testbench catches; the constraints of both levels in all three
 modes; the partition from synthesis to GDS, LEF and SS, TT and FF timing
 views, each view written in a session of its own, through its whole
 sign-off run with every check passing; its grid planned from the wheel
-macros (run record on the partition grid), with the top's M7 straps laid
-where the partition asks for them; the partition's scan shift and MBIST
-simulations on its final netlist; the top's synthesis, floorplan, grid,
-placement, scan swap and stitching, and clock trunk.
+macros (run record on the partition grid); the partition's scan shift and
+MBIST simulations on its final netlist; the top from synthesis through
+scan, clock trunk, global route without overflow (run record on the top
+global route), detailed route without violations, fill, extraction and
+GDS with the partitions' layout; the top's first whole sign-off run in
+every mode; the scan shift simulation through all 86 chains of both
+levels' final netlists; coverage of 100% of lines and branches at both
+levels.
 
-Open: the top's global route overflows since its scan was stitched (run
-record on the top global route), so the top's detailed route, GDS,
-sign-off run, scan shift simulation through all 86 chains, flat timing
-across both levels and the summed drop (`make ir-sum`) have not run. The
-top's stages for them are written but not yet run. The RTL is not
-frozen, since the top's runs may still call for an RTL change. The locked
-throughput limit of 2.01 holds only at four lookup ports, while the first
-synthesis set two, so that goal stands in `signoff/pending` at both
-levels. `make signoff` stops at the top's global route.
+RTL freeze: the RTL is frozen at commit 3a14b22, the last that changed
+`rtl/`. The first whole sign-off runs of both levels called for no RTL
+change: every miss at the top is physical (hold, slew, drop, DRC) or a
+configuration entry (crossings). A later RTL change needs a reason from a
+report, a review or a failing test.
+
+Open, each listed in `signoff/pending` with its figure: the top's hold on
+54 scan-in pins (-22.2 ps at FF) and removal of rst_n in the shift mode,
+71 slew misses at SS, the top's drop (7.34% VDD, 6.57% VSS against its
+1.6%, so the summed drop of both levels misses 2.4%), DRC on the clock
+trunk's double-width wires (M4.W.3, M5.W.3) and on the top grid's M6 to
+M7 via arrays (V6.S.1-2-3), and the crossing entries, which pass alone
+and await the next whole run. Flat timing across both levels misses setup
+(-47.3 ps in func at SS) where the partition's views pass (`make
+flat-timing`). The next steps are an ECO stage on the routed top for hold
+and slew, a trunk without the double-width rule, the top grid's V6 cut
+pitch and its M8 and M9 straps over the partitions. The locked throughput
+limit of 2.01 holds only at four lookup ports, while the first synthesis
+set two, so that goal stands in `signoff/pending` at both levels. `make
+signoff` runs through both levels and fails while these misses stand.
 
 ## Tools
 
@@ -108,7 +134,8 @@ levels, and ends with a line `N passed, N failed`. `.ci/run` calls it.
 | `make place-top` | top floorplan, scan swap, power grid, global placement and scan stitching |
 | `make power-sources` | the bump and landing feed points of the top's grid, copied into both sign-off configurations |
 | `make cts-top`, `make route-top` | top clock trunk and trees, then its global route |
-| `make gds-top` | top detailed route, fill, extraction and GDS with the partition's layout (not yet run) |
+| `make gds-top` | top detailed route, fill, extraction and GDS with the partition's layout |
+| `make flat-timing`, `make ir-sum` | timing of both levels flat in every mode at SS and FF, and the summed drop per rail, from the sign-off runs |
 | `make scan-sim-partition`, `make scan-sim-top`, `make mbist-sim-partition` | scan shift and MBIST simulations |
 | `make signoff` | every level from a clean checkout to GDS, then sign-off and the own checks |
 
