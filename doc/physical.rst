@@ -153,8 +153,10 @@ M9        1.9         5.882        VDD and VSS alternate over the whole die, eac
                       per rail     rail every two bump pitches over 17, so that a
                                    strap of the bump's rail runs under the centre of
                                    every bump column and two more under each pad
-M8        1.9         5.9 per      VDD and VSS alternate over the whole die
-                      rail
+M8        1.9         5.9 per      VDD and VSS alternate over the whole die, 40
+                      rail         pairs between the bands
+M8 (each  0.3         --           one strap of each rail in each band between a
+band)                              die edge and the partitions, 1.04 um apart
 M7        0.544       20.057       seven per rail per column over the spine, the
                                    channels and the bands, with one of each rail in
                                    each channel and both rails in each end band
@@ -167,8 +169,22 @@ M1, M2    0.018       0.54         rails
 M8 and M9 carry no signal, so each takes as much metal as the deck allows:
 straps of 1.9 um, under its 2 um maximum width, and 1.04 um or more apart,
 over the 1 um that wide straps need; each rail then covers about a third of
-each layer. The M6 to M7 via arrays stand 0.34 um apart in x, since pdngen's
-denser arrays break the V6 cut spacing.
+each layer. The M6 to M7 via arrays, and the V6 arrays of the M2 to M7
+stacks in the channels, stand 0.34 um apart in x, since pdngen's denser
+arrays break the V6 cut spacing.
+
+The bands between the die's north and south edges and the partitions hold
+the partitions' port buffers. Their rails rise to M7 through stubs of the
+core straps that end at the partitions' halo, and each band has an M8 strap
+of each rail, 0.3 um wide, across those stubs; the 1.9 um pattern keeps
+1.04 um from them. Without them pdngen repairs the unconnected stubs with
+narrowed straps of its own, which stood 42 nm apart against the 80 nm of
+M8.S.5.
+
+The grid's halo about the partitions is 0.99 um, a third of a row less than
+the rows' 1.08 um, so that the M5 straps run past the spine's first and last
+rail and pdngen lays its M2 to M5 vias there; with equal halos the straps
+ended on those rails' centre lines and no via was laid on them.
 
 Both rails come only from the package's bump array at 50 um pitch, with
 VDD and VSS in alternating columns: 11 columns by 5 rows, the first bump at

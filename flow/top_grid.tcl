@@ -13,10 +13,23 @@ set bump_size 16.0
 set m89_width 1.9
 set m9_pitch [expr {2.0 * $bump_pitch / 17.0}]
 set m8_pitch 5.9
+# The bands between the die's north and south edges and the partitions hold the port buffers, whose
+# rails rise to M7 by stubs of the core straps. pdngen repairs a stub that no M8 strap crosses with a
+# narrowed strap of its own: on the south band it laid two strips 0.118 um wide 42 nm apart, against
+# the 80 nm of M8.S.5. So each band gets a strap of each rail of its own, 0.3 um wide and 1.04 um
+# apart (the deck's 1 um beside an edge of 1 um or more), inside the stubs' span, and the pattern's
+# straps keep 1.04 um from them.
+set m8_band_width 0.3
 
 # Keep the core grid's straps and rows 1.08 um (four rows) off the partitions' north and south
 # edges, where their pins are reached on M5 and M3
 set partition_halo_y 1.08
+# The grid's halo about the partitions is a third of a row less. Rows begin at the row halo's edge,
+# so a rail runs along it; with the same halo, the M5 straps ended on that rail's centre line, and
+# pdngen laid no M2 to M5 via where a strap covered only half of the rail. The spine's lowest and
+# highest VDD rails then drew their current from the channels alone, 130 um apart, which read as a
+# line of drop along the spine's edge above the busiest partition.
+set grid_halo_y [expr {$partition_halo_y - 0.09}]
 
 # Read the M7 straps that the partition asks for, as x in its own coordinates, from the list that its
 # grid stage writes

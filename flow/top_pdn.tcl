@@ -94,20 +94,56 @@ add_pdn_stripe -grid top -layer M9 -nets {VDD VSS} -width $m89_width -pitch $m9_
 puts [format "top_pdn: M9 straps %.3f um wide, each rail every %.3f um, the first VDD strap at %.3f um" \
   $m89_width $m9_pitch $m9_first]
 
-# Spread the current across the die on M8 straps of both rails, alternating VDD and VSS
+# Spread the current across the die on M8 straps of both rails, alternating VDD and VSS, with a
+# narrow strap of each rail in each band between a die edge and the partitions, where the core
+# straps' stubs end. Offsets count from the core's south edge to a strap's centre.
+set core_box [$block getCoreArea]
+set core_lly [microns [$core_box yMin]]
+set core_ury [microns [$core_box yMax]]
+set partitions_lly $die_height
+set partitions_ury 0.0
+foreach inst $partitions {
+  set box [$inst getBBox]
+  set partitions_lly [expr {min($partitions_lly, [microns [$box yMin]])}]
+  set partitions_ury [expr {max($partitions_ury, [microns [$box yMax]])}]
+}
+set m8_space 1.04
+set band_straps [list \
+  VDD [expr {$core_lly + 0.03 + $m8_band_width / 2.0}] \
+  VSS [expr {$core_lly + 0.03 + 1.5 * $m8_band_width + $m8_space}] \
+  VDD [expr {$core_ury - 0.15 - 1.5 * $m8_band_width - $m8_space}] \
+  VSS [expr {$core_ury - 0.15 - $m8_band_width / 2.0}]]
+foreach {net centre} $band_straps {
+  set low [expr {$centre - $m8_band_width / 2.0}]
+  set high [expr {$centre + $m8_band_width / 2.0}]
+  if {!($high < $partitions_lly - $grid_halo_y - 0.1 || $low > $partitions_ury + $grid_halo_y + 0.1)} {
+    error [format "top_pdn: the band's M8 %s strap at %.3f um leaves the stubs' span" $net $centre]
+  }
+  add_pdn_stripe -grid top -layer M8 -nets $net -width $m8_band_width -pitch $die_height \
+    -offset [expr {$centre - $core_lly}] -number_of_straps 1
+}
+set pattern_low [expr {$core_lly + 0.03 + 2 * $m8_band_width + 2 * $m8_space + $m89_width / 2.0}]
+set pattern_high [expr {$core_ury - 0.15 - 2 * $m8_band_width - 2 * $m8_space - $m89_width / 2.0}]
+set m8_groups [expr {int(floor(($pattern_high - $pattern_low - $m8_pitch / 2.0) / $m8_pitch)) + 1}]
+set m8_first [expr {($pattern_low + $pattern_high - ($m8_groups - 0.5) * $m8_pitch) / 2.0}]
 add_pdn_stripe -grid top -layer M8 -width $m89_width -pitch $m8_pitch \
-  -spacing [expr {$m8_pitch / 2.0 - $m89_width}] -offset [expr {$m8_pitch / 2.0}]
+  -spacing [expr {$m8_pitch / 2.0 - $m89_width}] -offset [expr {$m8_first - $core_lly}] \
+  -number_of_straps $m8_groups
+puts [format "top_pdn: %d M8 strap pairs from %.3f um, and band straps %.3f um wide at %s um" \
+  $m8_groups $m8_first $m8_band_width [join [lmap {net centre} $band_straps {format %.3f $centre}] " "]]
 puts [format "top_pdn: M8 straps %.3f um wide, each rail every %.3f um" $m89_width $m8_pitch]
 
 # Join the layers. The M6 to M7 and M8 to M9 cut pitches keep the via arrays within the
 # deck's cut spacing, which pdngen's default arrays break above M6: its M6 to M7 arrays stand 34 nm
 # apart at a pitch of 0.078 um in both directions, against the 45 nm of V6.S.1-2-3, so the columns
-# of those arrays stand 0.34 um apart.
+# of those arrays stand 0.34 um apart. The M2 to M7 stacks in the channels hold a V6 array too
+# (one row of eight cuts 34 nm apart, without a pitch of their own), so they take the same pitch,
+# which pdngen applies to every cut layer of the stack.
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
-add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
@@ -117,7 +153,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 set landing_plan [partition_landing_plan]
 
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells ecs_partition \
-  -halo [list 0 $partition_halo_y 0 $partition_halo_y]
+  -halo [list 0 $grid_halo_y 0 $grid_halo_y]
 foreach net {VDD VSS} {
   foreach x [dict get $landing_plan $net] {
     add_pdn_stripe -grid partitions -layer M7 -nets $net -width $m7_width -pitch $partition_width \
@@ -146,6 +182,54 @@ if {$open_pins > 0} {
   error "top_pdn: $open_pins supply pins are not connected"
 }
 puts "top_pdn: every supply pin connected"
+
+# Check that every M8 and M9 strap is whole: pdngen narrows a strap that crosses the grid's edge,
+# and a narrowed one stands too near its neighbour
+set narrow 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ni {M8 M9}} {
+        continue
+      }
+      set width [microns [expr {min([$sbox getDX], [$sbox getDY])}]]
+      set layer [[$sbox getTechLayer] getName]
+      if {abs($width - $m89_width) > 0.001 && !($layer eq "M8" && abs($width - $m8_band_width) < 0.001)} {
+        puts [format "top_pdn: %s %s strap %.3f um wide at %.3f %.3f um" $net [[$sbox getTechLayer] getName] \
+          $width [microns [$sbox xMin]] [microns [$sbox yMin]]]
+        incr narrow
+      }
+    }
+  }
+}
+if {$narrow > 0} {
+  error "top_pdn: $narrow M8 or M9 straps are narrower than planned"
+}
+
+# Check that neighbouring M8 straps stand at least the deck's 1 um apart
+set m8_spans {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M8"} {
+        lappend m8_spans [list [microns [$sbox yMin]] [microns [$sbox yMax]] $net]
+      }
+    }
+  }
+}
+set m8_spans [lsort -unique -real -index 0 $m8_spans]
+set close 0
+for {set i 1} {$i < [llength $m8_spans]} {incr i} {
+  set gap [expr {[lindex $m8_spans $i 0] - [lindex $m8_spans [expr {$i - 1}] 1]}]
+  if {$gap < 1.0} {
+    puts [format "top_pdn: M8 straps %.3f um apart at %.3f um" $gap [lindex $m8_spans $i 0]]
+    incr close
+  }
+}
+if {$close > 0} {
+  error "top_pdn: $close pairs of M8 straps stand closer than 1 um"
+}
+puts "top_pdn: [llength $m8_spans] M8 straps, each 1 um or more from the next"
 
 # Find the M9 straps that pdngen laid, by rail, as centres in um
 set m9_straps [dict create VDD {} VSS {}]

@@ -103,3 +103,33 @@ read_constraints $out_dir/views_$view.sdc
 # Write the timing view
 write_timing_model -library_name ${design}_$view -cell_name $design $out_dir/${design}_$view.lib
 puts "views_$view: wrote $out_dir/${design}_$view.lib"
+
+# Give every input pin of the view the cells' own slew limit, the 320 ps that the kit's Liberty sets
+# on every output. The partition was timed with its inputs driven by a buffer, so the view holds only
+# for input slews under that limit; without it, the top's repair and its electrical check saw no
+# limit at the partitions' pins, and one unbuffered 420 um broadcast reached a partition with a
+# 939 ps slew (flat timing, func at SS).
+set input_limit 320
+set handle [open $out_dir/${design}_$view.lib]
+set text [read $handle]
+close $handle
+if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
+  error "views_$view: ${design}_$view.lib does not count time in ps"
+}
+set lines [split $text "\n"]
+set out {}
+set limited 0
+foreach line $lines {
+  lappend out $line
+  if {[regexp {^(\s*)direction : input;\s*$} $line -> indent]} {
+    lappend out "${indent}max_transition : $input_limit;"
+    incr limited
+  }
+}
+if {$limited == 0} {
+  error "views_$view: no input pin found in ${design}_$view.lib"
+}
+set handle [open $out_dir/${design}_$view.lib w]
+puts -nonewline $handle [join $out "\n"]
+close $handle
+puts "views_$view: max_transition $input_limit ps on $limited input pins and buses"
