@@ -100,6 +100,12 @@ MBIST netlist simulation       the memory test on the partition's netlist, clean
 SLVT share                     at most 25% of cells in SLVT
 Floorplan and scan check       utilization, macro orientation and keep-outs, pin sides,
                                routing layers, chain count and length
+Summed drop                    the partition's and the top's sign-off drop per rail against
+                               2.4%, and 3% at 1.25 times the power
+Wheel macro pins at the top    every M4.W.3 marker of the top's sign-off DRC lies inside one
+                               of the wheel macros' M4 supply pins, placed through both levels'
+                               DEFs; it stands in for the pins that the top's DRC does not draw
+                               inside the partitions' layout, on the windows that the run drew
 =============================  ================================================================
 
 Each own check is run once on an input that it must reject

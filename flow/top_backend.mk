@@ -48,27 +48,47 @@ $(TOP_DIR)/detail_route.inputs: $(TOP_DIR)/global_route.odb flow/top_detail_rout
 $(TOP_DIR)/route.odb: $(TOP_DIR)/detail_route.inputs
 	$(call top_backend_stage,flow/top_detail_route.tcl,detail_route,$(TOP_ROUTE_CORES))
 
-# Timing ECO on the routed top, with the extracted parasitics, in every mode at every corner
-eco-top: $(TOP_DIR)/route_eco.odb $(TOP_DIR)/route_eco.png
+# Timing ECO on the routed top, with the extracted parasitics, in every mode at every corner: a first
+# round that lays every signal net again, then a second on its wires that keeps the clock nets' wires
+eco-top: $(TOP_DIR)/route_eco2.odb $(TOP_DIR)/route_eco2.png
 
 TOP_HOLD_MARGIN := 5
 TOP_SLEW_MARGIN := 15
 $(TOP_DIR)/eco.inputs: private STAMP_EXTRA = threads $(TOP_ROUTE_CORES) hold $(TOP_HOLD_MARGIN) slew $(TOP_SLEW_MARGIN)
 $(TOP_DIR)/eco.inputs: $(TOP_DIR)/route.odb $(PARTITION_ALL_VIEWS) $(TOP_SDC) \
-  flow/top_eco.tcl $(TOP_BACKEND_COMMON) FORCE
+  flow/top_eco.tcl flow/top_extract.tcl $(TOP_BACKEND_COMMON) FORCE
 	$(stamp)
 $(TOP_DIR)/route_eco.odb: $(TOP_DIR)/eco.inputs
 	@echo "flow: $(notdir $@)"
 	@/usr/bin/time -f "flow: $(notdir $@) took %e s" env OUT_DIR=$(TOP_DIR) NUM_CORES=$(TOP_ROUTE_CORES) \
 	  PARTITION_DIR=$(PARTITION_DIR) DESIGN_NAME=$(TOP) IN_ODB=$(TOP_DIR)/route.odb OUT_ODB=$@ \
-	  SDC=$(TOP_SDC) HOLD_MARGIN=$(TOP_HOLD_MARGIN) SLEW_MARGIN=$(TOP_SLEW_MARGIN) \
+	  SDC=$(TOP_SDC) HOLD_MARGIN=$(TOP_HOLD_MARGIN) SLEW_MARGIN=$(TOP_SLEW_MARGIN) REROUTE=all \
 	  SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 LAYER_ADJUSTMENTS="M2-M5 0.25 M6-M7 0.10" \
 	  $(OPENROAD) flow/top_eco.tcl > $(TOP_DIR)/eco.log 2>&1 || { tail -20 $(TOP_DIR)/eco.log; exit 1; }
 	@grep "^flow\|^eco:" $(TOP_DIR)/eco.log || true
 
+# The second round keeps the clock nets' wires, so that their skew stays as the first round left it;
+# its margins are wider than the first's, which the first round's routing ate into (hold -5.7 ps at
+# FF and ten pins over the slew limit on the third pass)
+TOP_ECO2_HOLD_MARGIN := 8
+TOP_ECO2_SLEW_MARGIN := 20
+$(TOP_DIR)/eco2.inputs: private STAMP_EXTRA = threads $(TOP_ROUTE_CORES) hold $(TOP_ECO2_HOLD_MARGIN) slew $(TOP_ECO2_SLEW_MARGIN)
+$(TOP_DIR)/eco2.inputs: $(TOP_DIR)/route_eco.odb $(PARTITION_ALL_VIEWS) $(TOP_SDC) \
+  flow/top_eco.tcl flow/top_extract.tcl $(TOP_BACKEND_COMMON) FORCE
+	$(stamp)
+$(TOP_DIR)/route_eco2.odb: $(TOP_DIR)/eco2.inputs
+	@echo "flow: $(notdir $@)"
+	@mkdir -p $(TOP_DIR)/eco2
+	@/usr/bin/time -f "flow: $(notdir $@) took %e s" env OUT_DIR=$(TOP_DIR)/eco2 NUM_CORES=$(TOP_ROUTE_CORES) \
+	  PARTITION_DIR=$(PARTITION_DIR) DESIGN_NAME=$(TOP) IN_ODB=$(TOP_DIR)/route_eco.odb OUT_ODB=$@ \
+	  SDC=$(TOP_SDC) HOLD_MARGIN=$(TOP_ECO2_HOLD_MARGIN) SLEW_MARGIN=$(TOP_ECO2_SLEW_MARGIN) REROUTE=signal \
+	  SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 LAYER_ADJUSTMENTS="M2-M5 0.25 M6-M7 0.10" \
+	  $(OPENROAD) flow/top_eco.tcl > $(TOP_DIR)/eco2.log 2>&1 || { tail -20 $(TOP_DIR)/eco2.log; exit 1; }
+	@grep "^flow\|^eco:" $(TOP_DIR)/eco2.log || true
+
 # The routed top's picture, after the ECO
-$(TOP_DIR)/route_eco.png: $(TOP_DIR)/route_eco.odb flow/top_picture.tcl
-	@QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-root env OUT_DIR=$(TOP_DIR) STAGE=route_eco \
+$(TOP_DIR)/route_eco2.png: $(TOP_DIR)/route_eco2.odb flow/top_picture.tcl
+	@QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-root env OUT_DIR=$(TOP_DIR) STAGE=route_eco2 \
 	  $(OPENROAD) flow/top_picture.tcl > $(TOP_DIR)/picture_route.log 2>&1 || { tail -20 $(TOP_DIR)/picture_route.log; exit 1; }
 	@echo "flow: picture in $@"
 
@@ -76,7 +96,7 @@ $(TOP_DIR)/route_eco.png: $(TOP_DIR)/route_eco.odb flow/top_picture.tcl
 finish-top: $(TOP_DIR)/final.odb
 
 PARTITION_ALL_VIEWS := $(foreach corner,SS TT FF,$(PARTITION_DIR)/$(PARTITION)_$(corner).lib)
-$(TOP_DIR)/finish.inputs: $(TOP_DIR)/route_eco.odb $(PARTITION_ALL_VIEWS) flow/top_finish.tcl $(TOP_BACKEND_COMMON) FORCE
+$(TOP_DIR)/finish.inputs: $(TOP_DIR)/route_eco2.odb $(PARTITION_ALL_VIEWS) flow/top_finish.tcl $(TOP_BACKEND_COMMON) FORCE
 	$(stamp)
 $(TOP_DIR)/final.odb: $(TOP_DIR)/finish.inputs
 	$(call top_backend_stage,flow/top_finish.tcl,finish)

@@ -27,13 +27,16 @@ if {$::env(DESIGN_NAME) eq "ecs_top"} {
 }
 read_db $::env(IN_ODB)
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
-# Extract the routed wires with the kit's one set of rules, which serves every corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/eco_before.spef
+# Extract the routed wires with the kit's one set of rules, which serves every corner, in a session of
+# its own: the extractor drops the router's patches from the database that it reads, and the router
+# here keeps every wire that the repair does not touch, patches included
+set ::env(SPEF) $out_dir/eco_before.spef
+exec [info nameofexecutable] -no_init -exit [file dirname [info script]]/top_extract.tcl \
+  >& $out_dir/eco_extract.log
 foreach corner $corners {
   read_spef -corner $corner $out_dir/eco_before.spef
 }
@@ -86,8 +89,7 @@ if {[llength $changed] == 0} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  # The extraction above dropped the router's patches from this session's database, so keep the
-  # routed database's own file
+  # Keep the routed database's own file
   puts "eco: nothing to repair, the routed database is kept as it is"
   file copy -force $::env(IN_ODB) $::env(OUT_ODB)
   exit
@@ -97,12 +99,71 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Route again. The router here routes every net that has a guide, and the incremental global route
-# gives every net one, so a net that kept its old wires would be routed over them: take off every signal
-# wire, keep the supply's, and let the router lay all signal nets afresh on the new guides.
+# Route again. With REROUTE = all, take off every signal wire, keep the supply's, and let the router
+# lay all signal nets afresh on the new guides: the router here routes every net that has a guide,
+# and the incremental global route gives every net one, so that on the second pass a net that kept its
+# old wires was routed over them. Rerouting every net moves the clock wires too, and on the third pass
+# a scan path that had 10.8 ps of hold at FF before the ECO had -5.7 ps after it. With REROUTE =
+# signal, the clock nets keep their wires and lose their guides, unless a new or resized instance is on
+# one, and every other signal net is laid again. With REROUTE = changed, only the nets on or beside a
+# new or resized instance are laid again; on the third pass the router then stopped with DRT-1231 on a
+# flop's scan enable pin far from any change, on a scan enable net that a new buffer had split, even
+# with the signal nets of every instance within 1.5 um of a change laid again too.
+set reroute [expr {[info exists ::env(REROUTE)] ? $::env(REROUTE) : "all"}]
+set touched {}
+if {$reroute eq "changed"} {
+  set halo [expr {int(1.5 * $dbu)}]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] - $halo}]
+    set y1 [expr {[$box yMin] - $halo}]
+    set x2 [expr {[$box xMax] + $halo}]
+    set y2 [expr {[$box yMax] + $halo}]
+    foreach other [$block getInsts] {
+      set obox [$other getBBox]
+      if {[$obox xMax] < $x1 || [$obox xMin] > $x2 || [$obox yMax] < $y1 || [$obox yMin] > $y2} {
+        continue
+      }
+      if {[[$other getMaster] getType] ne "CORE" && ![string match "CORE*" [[$other getMaster] getType]]} {
+        continue
+      }
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+} elseif {$reroute eq "signal"} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+} elseif {$reroute ne "all"} {
+  error "eco: REROUTE is $reroute, not all, signal or changed"
+}
 set unwired 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {$reroute ne "all" && ![dict exists $touched [$net getName]]} {
     continue
   }
   set wire [$net getWire]
@@ -115,6 +176,24 @@ puts "eco: $unwired signal nets unrouted for the router"
 global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rpt
 if {[file exists $out_dir/eco_congestion.rpt] && [file size $out_dir/eco_congestion.rpt] > 0} {
   error "eco: the incremental global route overflows"
+}
+
+# The router takes its guides from the database, where the global route keeps one for every net: unless
+# REROUTE = all, clear them on every net that kept its wires, so that the router lays only the others
+# (with the guides kept, it routed every net again over its own wires, and counted 790,965 violations
+# a third of the way through)
+if {$reroute ne "all"} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} {
+      continue
+    }
+    if {[llength [$net getGuides]] > 0} {
+      $net clearGuides
+      incr cleared
+    }
+  }
+  puts "eco: guides cleared on $cleared nets that keep their wires"
 }
 
 file delete $out_dir/eco_drc.rpt
