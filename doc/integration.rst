@@ -72,5 +72,16 @@ Hand-off views
 --------------
 
 The GDS, LEF, Liberty, netlist, SPEF and SDC of both levels are built by the
-flow. At this state of the project they are not yet built beyond placement,
-and the README's Status says what is open.
+flow (``make gds-partition views-partition``, then ``make gds-top``), under
+``build/ecs_partition`` and ``build/ecs_top``: ``final.gds``, ``final.v``,
+``final.spef`` and ``final.def`` of each level, the partition's abstract
+``ecs_partition.lef`` and its timing views ``ecs_partition_SS.lib``,
+``_TT.lib`` and ``_FF.lib``, and the constraints under ``constraints/``.
+
+Each timing view of the partition is written in a session with its corner
+alone, from the functional constraints without a driving cell on ``clk``,
+and carries a 320 ps ``max_transition`` on every input, the cells' own
+limit: the partition was timed with buffered inputs, so a net that drives
+a partition pin must meet it. The top's GDS holds the partition's layout,
+with the wheel macros as the kit's empty cells (they have no layout in the
+kit). The README's Status says what is open.

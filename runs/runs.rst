@@ -27,13 +27,23 @@ top, second pass             clock tree       +20.5   0      +9.9     -         
 top, second pass             global route     -0.3    -0.3   +15.0    0         -      -
 top, second pass             routed ECO       +83.7   0      +11.2    0         -      -
 top, second pass             sign-off         +83.6   0      +11.2    0         fail   5,335
+top, third pass              clock tree       +22.9   0      +9.9     -         -      -
+top, third pass              global route     -0.2    -0.2   +17.5    0         -      -
+top, third pass              first ECO        +83.4   0      -5.7     0         -      -
+top, third pass              sign-off (first  +83.2   0      -5.7     0         fail   -
+                             ECO)
+top, third pass              second ECO       +82.0   0      +8.8     0         -      -
+top, third pass              sign-off         +82.8   0      +8.8     0         open   5,415
 ===========================  ===============  ======  =====  =======  ========  =====  =========
 
 Cell area is the synthesized cell area without macros; on the top's
 sign-off rows it is the routed layout's cell area as sign-off reports it.
 Hold is the worst hold slack at FF. The second pass's global-route setup
 miss of 0.3 ps is on scan_in[85] into the APB clock's chain, under the
-flow's clk to pclk bound; sign-off passes it.
+flow's clk to pclk bound; sign-off passes it. The third pass's 0.2 ps at
+global route is on one endpoint, on estimates. On the third pass's
+sign-off rows, DRC 'fail' is the first ECO's database (M4.W.3 with hold
+and slew misses) and 'open' is M4.W.3 alone, under its 'tool:' row.
 
 Records
 -------
@@ -55,3 +65,6 @@ Records
 * Top second pass: grid, clock trunk, ECO and sign-off: the changes
   against the first pass, the stages, the second whole sign-off run, the
   summed drop and the failing flat path.
+* Top third pass: the grid's mends, the partition views' input slew
+  limit, the second ECO round, both whole sign-off runs of the pass, the
+  reading of M4.W.3 in the wheel macros and the own checks.

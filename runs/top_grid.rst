@@ -81,7 +81,13 @@ partitions stand at 0.75% on VDD. The worst cells are the top's own, in
 the spine's lowest row (y = 95.58 um) above partition 6; the sign-off map
 (runs/pictures/top_ir_signoff_VDD.png) shows a thin line of about 12 mV
 there, from x = 300 to 410 um, while the rest of the spine stays under
-about 6 mV. Its cause is not yet read.
+about 6 mV. The third pass read its cause: the grid's halo about the
+partitions ended the M5 straps on the centre line of the spine's first and
+last rail, so pdngen laid no M2 to M5 via on those rails (4 stacks in
+270 um over partition 6, where the next rail had 50), and they drew their
+current from the channels alone. With the grid's halo a third of a row
+under the rows', the estimate reads 0.82% on VDD and sign-off 0.870% (run
+record on the top's third pass).
 
 The whole sign-off run of the routed top with this grid is recorded in the
 top's closure record.

@@ -14,37 +14,38 @@ credit wheel per ingress in a two-port register file macro.
 The picture is the routed partition of the second pass (`make
 finish-partition`), with its eight wheel macros along the outer edge.
 
-![Routed top, second pass](runs/pictures/top_route.png)
+![Routed top, third pass](runs/pictures/top_route.png)
 
-The routed top of the second pass (`make eco-top`, after the ECO's second
-route): the eight partitions as abstracts in two rows, and the spine
+The routed top of the third pass (`make eco-top`, after the ECO's second
+round): the eight partitions as abstracts in two rows, and the spine
 between them with the root region shaded at its centre.
 
-The design is not signed off. The partition's whole sign-off run ends
-SIGNOFF OPEN: every check passes, and only the locked throughput goal,
-which misstates the requirement at two lookup ports, stays open. The top
-is routed and streamed with the partitions' layout, and its second whole
-sign-off run ends SIGNOFF FAIL: timing passes in every mode and corner
-(setup +83.6 ps at SS, hold +11.2 ps at FF), the drop fell from 7.34% to
-1.91% on VDD (VSS passes), and one pin stays over the slew limit; routing,
-DRC and LVS fail, mostly on the database that the ECO stage wrote after
-its extraction, which drops the router's patches (the stage is now
-corrected and awaits its next run). Each miss stands in
-`signoff/pending` (see Status).
+The design is not signed off. Both levels' whole sign-off runs end
+SIGNOFF OPEN, with every failing item in `signoff/pending`. The
+partition's run passes every check, and only the locked throughput goal,
+which misstates the requirement at two lookup ports, stays open. The top's
+third whole run passes 27 checks, among them timing in every mode and
+corner (setup +82.8 ps at SS, hold +8.8 ps at FF), electrical, the drop
+(VDD 0.870%, VSS 1.098% against 1.6%), routing, LVS and the GDS's match
+with the database; open are the same goal, the partition's OPEN run
+(levels), and one DRC rule, M4.W.3, whose 6,311 markers come from a limit
+of the sign-off command at the wheel macros nested inside the partitions
+(a 'tool:' row, with an own check standing in; see Status). Flat timing
+across both levels, the summed drop and the top's scan shift pass.
 
 ## Targets and results
 
-Figures of the partition come from its whole sign-off run of the second
+Figures of the partition come from its whole sign-off run of the third
 pass (`signoff run signoff/ecs_partition.toml --record`, SIGNOFF OPEN),
-and the top's from its second whole sign-off run (`signoff run
-signoff/ecs_top.toml --record`, SIGNOFF FAIL), unless the run column names
+and the top's from its third whole sign-off run (`signoff run
+signoff/ecs_top.toml --record`, SIGNOFF OPEN), unless the run column names
 another.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 30 ps | partition +68 ps worst setup slack, every mode; top +83.6 ps; flat across both levels -80.4 ps in func and mbist at SS (missed); +199.8 ps at FF, and every shift run passes | both sign-off runs; `make flat-timing` |
-| Hold at SS and FF | 8 ps uncertainty | partition +9.0 ps worst (FF); top +11.2 ps at FF, removal in shift met | both sign-off runs |
-| Clock skew and slew | port registers within 59 ps of their mean; 60 ps clock slew | partition port skew 20 ps, skew 48 ps, clock slew 39 ps, insertion 233 ps at SS; top: clocks check passes in every mode | both sign-off runs |
+| Core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 30 ps | partition +68 ps worst setup slack, every mode; top +82.8 ps; flat across both levels +70.1 ps at SS (mbist; func +70.4 ps, on the clk to pclk bound into the APB chain, and +89.8 ps in the clk group), +313.5 ps at FF, and every shift run passes | both sign-off runs; `make flat-timing` |
+| Hold at SS and FF | 8 ps uncertainty | partition +9.0 ps worst (FF); top +8.8 ps at FF, removal in shift met (+76.9 ps); flat +8.7 ps at FF (a scan-in inside the partitions), passing in every mode | both sign-off runs; `make flat-timing` |
+| Clock skew and slew | port registers within 59 ps of their mean; 60 ps clock slew | partition port skew 20 ps, skew 48 ps, clock slew 39 ps, insertion 233 ps at SS; top port skew 27 ps, clock slew 49.2 ps, insertion 546 ps at SS; clocks check passes in every mode | both sign-off runs |
 | Throughput, `cycles_per_credit` | 4.02 at two lookup ports (specification); 2.01 locked | 4.00 | partition sign-off, bench run `test=workload` |
 | Slot read to grant at the die edge | 8 cycles | 5 cycles | bench run `test=latency` |
 | Feedback record to interval in every partition | 8 cycles | 7 cycles | bench run `test=latency` |
@@ -55,9 +56,9 @@ another.
 | Scan chains | at most 500 flops | partition 9 chains of 408 and 409 (shift simulation on the final netlist passes); top 13 clk chains of 490 and 491 and one pclk chain of 85; the shift simulation through all 86 chains of the final netlists passes (longest 491) | `make scan-sim-partition`; `make scan-sim-top` |
 | Top channels | at most 12 um | 10.3 um | `make floorplan-top` |
 | Top global route | no overflow on the 56.7 um spine | 0 tracks over on every layer, before and after repair | `make route-top` |
-| Static IR drop | 3% per rail at 1.25x workload power (0.8% partition, 1.6% top at its own power) | partition 0.59% VDD, 0.55% VSS; top 1.91% VDD (missed), 1.07% VSS; summed 2.50% VDD (missed) and 1.62% VSS | both sign-off runs; `make ir-sum` |
-| Slew, capacitance, fanout | Liberty's limits | partition: no pin over, worst slew 0.307 ns; top: one pin over at SS, 0.357 ns (missed) | both sign-off runs |
-| DRC, LVS, antennas | no class of error beyond a stock block's | partition: DRC and LVS pass, no antenna rule in the kit; top: routing, DRC and LVS fail (11 M2 wires missing from the GDS, M4.W.3, V6.S.1-2-3 and root-region rules on the ECO's database; missed) | both sign-off runs |
+| Static IR drop | 3% per rail at 1.25x workload power (0.8% partition, 1.6% top at its own power) | partition 0.59% VDD, 0.55% VSS; top 0.870% VDD, 1.098% VSS; summed 1.457% VDD and 1.646% VSS (1.82% and 2.06% at 1.25 times) | both sign-off runs; `make ir-sum` |
+| Slew, capacitance, fanout | Liberty's limits | partition: no pin over, worst slew 0.307 ns; top: no pin over, worst slew 0.318 ns at SS | both sign-off runs |
+| DRC, LVS, antennas | no class of error beyond a stock block's | partition: DRC and LVS pass, no antenna rule in the kit; top: LVS, routing and the GDS's match pass; DRC open on M4.W.3 alone (6,311 markers, all inside the wheel macros' supply pins; 'tool:' row, `make nested-macro-drc` passes) | both sign-off runs; `make nested-macro-drc` |
 | Equivalence, gate simulation | the final netlist equals the synthesized one and the RTL | partition and top: pass | both sign-off runs |
 | MBIST on the final netlist | a planted fault found at its address | partition: clean run passes, a cell fault found in macro 5 at address 77, a mask fault in macro 2 | `make mbist-sim-partition` |
 | RTL coverage | 90% of lines and branches | partition and top 100% lines, 100% branches | both sign-off runs |
@@ -70,53 +71,51 @@ levels at full size; the cycle-accurate reference model; the self-checking
 testbench, the mutant and coverage checks and six planted design faults
 that the testbench catches; the constraints of both levels in all three
 modes; the partition from synthesis to GDS, LEF and SS, TT and FF timing
-views, each view written in a session of its own, through its whole
-sign-off run with every check passing; its grid planned from the wheel
-macros (run record on the partition grid); the partition's scan shift,
-MBIST and reset simulations on its final netlist; the top from synthesis
-through scan, clock trunk, global route without overflow, detailed route
-without violations, a timing ECO on the routed wires, fill, extraction and
-GDS with the partitions' layout; the top's timing in every mode and corner
-(hold, removal and setup), its crossings and its clocks; the top's grid
-redesigned (run record on the top grid); two whole sign-off runs of the
-top in every mode; the scan shift simulation through all 86 chains of both
-levels' final netlists; coverage of 100% of lines and branches at both
-levels.
+views, each view written in a session of its own with a slew limit on
+every input, through its whole sign-off run with every check passing; its
+grid planned from the wheel macros (run record on the partition grid); the
+partition's scan shift, MBIST and reset simulations on its final netlist;
+the top from synthesis through scan, clock trunk, global route without
+overflow, detailed route without violations, two timing ECO rounds on the
+routed wires, fill, extraction and GDS with the partitions' layout; the
+top's timing, electrical rules, drop, routing, LVS and clocks in its whole
+sign-off run (run record on the top's third pass); the top's grid
+(run records on the top grid and the third pass); flat timing of both
+levels in every mode at SS and FF; the summed drop of both levels; the
+scan shift simulation through all 86 chains of both levels' final
+netlists; coverage of 100% of lines and branches at both levels.
 
 RTL freeze: the RTL is frozen at commit 3a14b22, the last that changed
 `rtl/`. No sign-off run since has called for an RTL change: every miss at
-the top is physical. A later RTL change needs a reason from a report, a
+the top was physical. A later RTL change needs a reason from a report, a
 review or a failing test.
 
-Open, each listed in `signoff/pending` with its figure:
+Open, each listed in `signoff/pending`:
 
-- Routing, DRC and LVS of the top: the ECO stage wrote its database after
-  its own extraction, which drops the router's patches, and sign-off's
-  routing check found 23,953 minimum-area markers on M2 and thousands
-  more; 11 M2 wires are missing from the GDS. The stage now writes before
-  extracting; its next run is to confirm the cure.
-- DRC: M4.W.3 (6,311), all inside the outlines of the partitions' wheel
-  macros, which have no layout, where the partition's own run reports
-  none (why is not yet read); V6.S.1-2-3 (13,895), on the top grid's
-  M2-to-M7 via stacks, whose V6 cuts stand 34 nm apart (that connection
-  needs a cut pitch of its own). The first pass put these on the clock
-  trunk's width and the M6-to-M7 arrays; that reading was wrong.
-- The top's drop on VDD, 1.91% against 1.6% (summed with the partition's,
-  2.50% against 2.4%), on a thin line along the spine's lowest row above
-  partition 6, while the rest of the spine stays under about 0.9%; its
-  cause is not yet read.
-- One pin over the slew limit at SS (0.357 ns against 0.32 ns).
-- Flat timing across both levels misses setup by 80.4 ps in func and
-  mbist at SS (hold passes everywhere, worst +8.7 ps at FF), on the spine's
-  record value broadcast to partition 3, driven unbuffered across 420 um:
-  the partitions' timing views set no slew limit on their inputs, so the
-  top's repair never buffered such nets.
+- DRC of the top, M4.W.3 (6,311 markers), a limit of the `signoff`
+  command ('tool:' row). The wheel macro is one of the kit's black boxes,
+  with a LEF and no layout. The partition's own run draws its LEF pins,
+  with which the partition's M4 via pads on the macro's 96 nm supply
+  stripes merge; at the top, where the macro lies inside the partition's
+  GDS, the command draws nothing for it and judges each pad alone. Giving
+  the top's `[[macro]]` entry the macro's LEF and Liberty changed nothing.
+  The project's own `make nested-macro-drc` stands in: it places every
+  wheel macro through both levels' DEFs and passes only if every marker
+  lies inside one of the macro's M4 supply pins (all 6,311 do, on the 280
+  of 1,400 windows that the run drew).
 - The locked throughput limit of 2.01 holds only at four lookup ports,
   while the first synthesis set two, so that goal stands in
-  `signoff/pending` at both levels.
+  `signoff/pending` at both levels; the top's levels check is open for the
+  same reason, since the partition's run is OPEN on it.
 
-`make signoff` runs through both levels and fails while these misses
-stand.
+Weaknesses seen in the runs and not yet cured: the top's worst slew pin
+stands 2 ps under the limit (0.318 ns at SS), set by its wire; the top's
+hold at FF has 8.8 ps alone; rerouting only the changed nets after an ECO
+(`REROUTE=changed`) stops with DRT-1231, so each ECO round lays every
+signal net again.
+
+`make signoff` runs through both levels and ends failing while these
+items stand, since only SIGNOFF PASS is signed off.
 
 ## Tools
 
@@ -153,9 +152,9 @@ levels, and ends with a line `N passed, N failed`. `.ci/run` calls it.
 | `make place-top` | top floorplan, scan swap, power grid, global placement and scan stitching |
 | `make power-sources` | the bump and landing feed points of the top's grid, copied into both sign-off configurations |
 | `make cts-top`, `make route-top` | top clock trunk and trees, then its global route |
-| `make detail-route-top`, `make eco-top` | top detailed route, then the timing ECO on its extracted wires (hold, removal and slew), which routes again only if it changed a cell |
+| `make detail-route-top`, `make eco-top` | top detailed route, then two timing ECO rounds on its extracted wires (hold, removal and slew), each routing again only if it changed a cell; the second keeps the clock nets' wires |
 | `make gds-top` | all of the above, then fill, extraction and GDS with the partition's layout |
-| `make flat-timing`, `make ir-sum` | timing of both levels flat in every mode at SS and FF, and the summed drop per rail, from the sign-off runs |
+| `make flat-timing`, `make ir-sum`, `make nested-macro-drc` | timing of both levels flat in every mode at SS and FF, the summed drop per rail, and the top's M4.W.3 markers against the wheel macros' supply pins, from the sign-off runs |
 | `make scan-sim-partition`, `make scan-sim-top`, `make mbist-sim-partition` | scan shift and MBIST simulations |
 | `make signoff` | every level from a clean checkout to GDS, then sign-off and the own checks |
 
