@@ -175,6 +175,10 @@ Weaknesses seen in this run
 * Hold at FF is +8.8 ps at the top alone; flat timing reads the partitions'
   own paths too (below).
 * The DRC ran on 280 of the die's 1,400 windows, as the command draws them.
+  A second draw (``signoff run signoff/ecs_top.toml --only drc --seed 2``,
+  another 280 windows, not a sign-off run) found M4.W.3 alone, 5,975
+  markers, all inside the wheel macros' M4 supply pins by
+  ``scripts/nested_macro_drc.py``; the other windows were not drawn.
 
 Own checks on these results
 ---------------------------

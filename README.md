@@ -112,7 +112,9 @@ Weaknesses seen in the runs and not yet cured: the top's worst slew pin
 stands 2 ps under the limit (0.318 ns at SS), set by its wire; the top's
 hold at FF has 8.8 ps alone; rerouting only the changed nets after an ECO
 (`REROUTE=changed`) stops with DRT-1231, so each ECO round lays every
-signal net again.
+signal net again; the top's DRC ran on 280 of the die's 1,400 windows, and
+a second draw of 280 (`--seed 2`) found M4.W.3 alone, inside the wheel
+macros' supply pins, while the rest were not drawn.
 
 `make signoff` runs through both levels and ends failing while these
 items stand, since only SIGNOFF PASS is signed off.
