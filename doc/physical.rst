@@ -226,9 +226,16 @@ and branches are routed at double spacing and minimum width.
 Scan shift drives ``rst_n`` and ``presetn`` against their clocks, so the
 reset synchronizers' first stages have a removal check in that mode. The
 flow times those paths in its repair and pads the synchronizers' reset pins
-with buffers until they clear the margin: on the second pass, a chain of
+with buffers until they clear the margin: on the second and third passes, a chain of
 seven in front of each reset pin of the core clock's synchronizer and of
 four in front of each of the APB clock's, 22 in all.
+
+On the routed top, two ECO rounds repair hold and removal (margins 5 and
+8 ps) and slew and capacitance (margins 15% and 20%) on the routed wires'
+own extraction, at SS, TT and FF, with every unchanged cell held in place.
+The first lays every signal net again; the second keeps the clock nets'
+wires, so that the skew that its repair saw stays (run record on the top's
+third pass).
 
 Inside the partition the tree is built from the ``clk`` pin at the middle of
 the spine edge. The wheel macros' clock pins are taken off the tree while
