@@ -183,8 +183,8 @@ view-ports:
 
 # Later stages of both levels
 include flow/top.mk
--include flow/backend.mk
--include flow/top_backend.mk
+include flow/backend.mk
+include flow/top_backend.mk
 include flow/checks.mk
 
 # Every level from a clean checkout to GDS, then sign-off and the own checks, partition first

@@ -26,6 +26,8 @@ throughput figure ``cycles_per_credit`` of the saturation workload is 4.0
 and its limit in the specification is 4.02. The locked limit of both levels
 still states 2.01, the value for four ports, so the goal
 ``bench_cycles_per_credit`` stands in the pending list with this reason.
+Later, the limits of both levels were corrected to 4.02 for two lookup
+ports, and the goal left the pending list.
 
 The top was synthesized with the partition as a black box: 23,252 cells,
 6,458 flops and 91 clock gates, against an estimate of 16,000 instances.

@@ -38,9 +38,9 @@ signoff_step() {
 
 # Each level's testbench and mutants, beside the flow
 step function_partition signoff_step signoff/ecs_partition.toml \
-  --only lock,design,bench,mutants --out build/signoff/ci_function_partition &
+  --only lock,design,bench,mutants,coverage --out build/signoff/ci_function_partition &
 step function_top signoff_step signoff/ecs_top.toml \
-  --only lock,design,bench,mutants --out build/signoff/ci_function_top &
+  --only lock,design,bench,mutants,coverage --out build/signoff/ci_function_top &
 
 # Partition through global placement, its floorplan check and the own checks' bad inputs, then early sign-off
 {

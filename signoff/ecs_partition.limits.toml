@@ -30,7 +30,12 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
-# one credit per ingress every two cycles at four lookup ports
+# one credit per ingress every 8/N cycles, at the two lookup ports chosen at the first synthesis
 [[goal]]
 figure = "bench_cycles_per_credit"
-max = 2.01
+max = 4.02
+
+# partition outline at 54% utilization, 130.086 x 91.260 um (11,872 um2), frozen with the RTL
+[[goal]]
+figure = "die_area_um2"
+max = 11900

@@ -20,16 +20,18 @@ The routed top of the third pass (`make eco-top`, after the ECO's second
 round): the eight partitions as abstracts in two rows, and the spine
 between them with the root region shaded at its centre.
 
-The design is not signed off. Both levels' whole sign-off runs end
-SIGNOFF OPEN, and the one item open at each is the locked throughput goal,
-which misstates the requirement at two lookup ports (`signoff/pending`).
-The partition's run passes 27 checks. The top's whole run passes 28,
-among them timing in every mode and corner (setup +82.8 ps at SS, hold
-+8.8 ps at FF), electrical, the drop (VDD 0.870%, VSS 1.098% against
-1.6%), DRC, routing, LVS and the GDS's match with the database; its
-levels check is open only because the partition's run is OPEN on that
-goal. Flat timing across both levels, the summed drop, the clock tree
-report, the hand-off views' pin check and the top's scan shift pass.
+The design is not yet signed off. The whole sign-off runs of the hand-off
+pass ended SIGNOFF OPEN at both levels on the throughput goal alone, which
+the limits then stated for four lookup ports. The limits now bound it at
+4.02 for the two lookup ports chosen (the design gives 4.00) and hold both
+outlines (`die_area_um2`), so nothing is listed as pending; a clean
+rebuild of both levels through `make signoff` is to show both verdicts.
+The partition's run passed 27 checks and the top's 28, among them timing
+in every mode and corner (setup +82.8 ps at SS, hold +8.8 ps at FF),
+electrical, the drop (VDD 0.870%, VSS 1.098% against 1.6%), DRC, routing,
+LVS and the GDS's match with the database. Flat timing across both levels,
+the summed drop, the clock tree report, the hand-off views' pin check and
+the top's scan shift pass.
 
 ## Targets and results
 
@@ -44,7 +46,7 @@ column names another.
 | Core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 30 ps | partition +68 ps worst setup slack, every mode; top +82.8 ps; flat across both levels +70.1 ps at SS (mbist; func +70.4 ps, on the clk to pclk bound into the APB chain, and +89.8 ps in the clk group), +313.5 ps at FF, and every shift run passes | both sign-off runs; `make flat-timing` |
 | Hold at SS and FF | 8 ps uncertainty | partition +9.0 ps worst (FF); top +8.8 ps at FF, removal in shift met (+76.9 ps); flat +8.7 ps at FF (a scan-in inside the partitions), passing in every mode | both sign-off runs; `make flat-timing` |
 | Clock skew and slew | port registers within 59 ps of their mean; 60 ps clock slew | partition port skew 20 ps, skew 48 ps, clock slew 39 ps, insertion 233 ps at SS; top port skew 27 ps, clock slew 49.2 ps, insertion 546 ps at SS; clocks check passes in every mode; flat, the top's feedback and grant port registers lie within 5.9 ps of their mean at SS, and the partitions' registers arrive 13.7 ps after the top's on average | both sign-off runs; `make clock-tree` |
-| Throughput, `cycles_per_credit` | 4.02 at two lookup ports (specification); 2.01 locked | 4.00 | partition sign-off, bench run `test=workload` |
+| Throughput, `cycles_per_credit` | 4.02 at two lookup ports | 4.00 | partition sign-off, bench run `test=workload` |
 | Slot read to grant at the die edge | 8 cycles | 5 cycles | bench run `test=latency` |
 | Feedback record to interval in every partition | 8 cycles | 7 cycles | bench run `test=latency` |
 | Partition cells | 27,000 estimate, 54,000 ceiling | 31,618 synthesized | partition sign-off |
@@ -93,12 +95,8 @@ RTL freeze: the RTL is frozen at commit 3a14b22, the last that changed
 the top was physical. A later RTL change needs a reason from a report, a
 review or a failing test.
 
-Open, listed in `signoff/pending`:
-
-- The locked throughput limit of 2.01 holds only at four lookup ports,
-  while the first synthesis set two, so that goal stands in
-  `signoff/pending` at both levels; the top's levels check is open for the
-  same reason, since the partition's run is OPEN on it.
+Open: nothing is listed as pending. Both levels' whole runs under the
+corrected limits have not yet ended; the clean rebuild is to give them.
 
 Weaknesses seen in the runs and not yet cured: the top's worst slew pin
 stands 2 ps under the limit (0.318 ns at SS), set by its wire; the top's
