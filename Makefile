@@ -144,6 +144,12 @@ check-tests: $(PARTITION_DIR)/scan_stitch.odb
 	  PARTITION_NETLIST=tests/cases/clock_tree/partition.v TOP_SPEF=tests/cases/clock_tree/unread.spef \
 	  PARTITION_SPEF=tests/cases/clock_tree/unread.spef sta -no_init -exit scripts/clock_tree.tcl 2>&1 | \
 	  grep "^clock_tree: FAIL found 7 partition copies" || { echo "check-tests: FAIL, accepted"; exit 1; }
+	@echo "check-tests: cells by unit from a flat synthesis's statistics"
+	@$(PYTHON) scripts/units_stat.py tests/cases/units_stat_flat.txt --top ecs_top --blackbox ecs_partition | \
+	  grep "^units_stat: FAIL no design hierarchy section" || { echo "check-tests: FAIL, accepted"; exit 1; }
+	@echo "check-tests: instance count of a database that does not exist"
+	@ODB=tests/cases/no_such.odb $(OPENROAD) scripts/instance_count.tcl 2>&1 | \
+	  grep "^instance_count: FAIL tests/cases/no_such.odb does not exist" || { echo "check-tests: FAIL, accepted"; exit 1; }
 	@echo "check-tests: every check rejected its bad input"
 
 # Top synthesis with the partition as a black box, for the top's early constraint check
@@ -186,6 +192,7 @@ include flow/top.mk
 include flow/backend.mk
 include flow/top_backend.mk
 include flow/checks.mk
+include flow/report.mk
 
 # Every level from a clean checkout to GDS, then sign-off and the own checks, partition first
 .PHONY: signoff
