@@ -74,16 +74,25 @@ inside it covers a clock-to-output or a setup time and the wire to the pin.
 Power grid
 ~~~~~~~~~~
 
-==========  ===========  ==========  =====================  ===========================
-Layer       Width (um)   Pitch (um)  Nets                   Track share
-==========  ===========  ==========  =====================  ===========================
-M1, M2      0.018        0.54        rails on every row     the cells' own rails
-M5          0.216        2.7         VDD and VSS alternate  about 10% of M5
-M5 (over    0.216        1.35        VDD and VSS alternate  over the macros only, into
+Pitches are given from a strap to the next of the other rail and between
+straps of one rail. The metal share is the straps' share of the layer's
+width, and the track share counts every track whose wire would stand nearer
+to a strap than the 72 nm that wide metal needs on M4 to M7 (tracks of
+0.048 um on M5 and 0.064 um on M6 and M7).
+
+============  ==========  ===========  ===========  ======  =========================
+Layer         Width (um)  Pitch to     Pitch in     Metal   Tracks
+                          other rail   rail (um)
+                          (um)
+============  ==========  ===========  ===========  ======  =========================
+M1, M2        0.018       0.27         0.54         6.7%    one M2 track in seven
+M5            0.216       2.7          5.4          8.0%    14.2%
+M5 (over      0.216       0.675        1.35         32%     57% over the macros, into
 macros)                                                     their M4 stripes
-M6          0.544        6.0         VDD and VSS alternate  about 10% of M6
-M6 (north)  0.544        one strap   VSS                    1.5 um above the last VDD
-==========  ===========  ==========  =====================  ===========================
+M6            0.544       6.0          12.0         9.1%    12.0%
+M6 (north)    0.544       --           --           --      one VSS strap 1.5 um
+                                                            above the last VDD
+============  ==========  ===========  ===========  ======  =========================
 
 The macro grid's M5 straps reach the macros' 96 nm M4 stripes through one
 row of V4 cuts, 0.216 x 0.024 um, under an M4 pad of 0.216 x 0.072 um.
@@ -164,25 +173,30 @@ edges. Signals use M1 to M7, and M8 and M9 carry power only.
 Top power grid
 ~~~~~~~~~~~~~~
 
-========  ==========  ===========  =================================================
-Layer     Width (um)  Pitch (um)   Use
-========  ==========  ===========  =================================================
-M9        1.9         5.882        VDD and VSS alternate over the whole die, each
-                      per rail     rail every two bump pitches over 17, so that a
-                                   strap of the bump's rail runs under the centre of
-                                   every bump column and two more under each pad
-M8        1.9         5.9 per      VDD and VSS alternate over the whole die, 40
-                      rail         pairs between the bands
-M8 (each  0.3         --           one strap of each rail in each band between a
-band)                              die edge and the partitions, 1.04 um apart
-M7        0.544       20.057       seven per rail per column over the spine, the
-                                   channels and the bands, with one of each rail in
-                                   each channel and both rails in each end band
-M7 (over  0.544       as planned   the partition's own 20 per rail, in place of the
-copies)                            others, landing on its M6 straps
-M5, M6    as above    as above     in the spine, channels and bands
-M1, M2    0.018       0.54         rails
-========  ==========  ===========  =================================================
+========  ==========  ===========  ======  ======  ==========================================
+Layer     Width (um)  Pitch (um)   Metal   Tracks  Use
+                      per rail
+========  ==========  ===========  ======  ======  ==========================================
+M9        1.9         5.882        64.6%   --      VDD and VSS alternate over the whole die,
+                                                   each rail every two bump pitches over 17,
+                                                   so that a strap of the bump's rail runs
+                                                   under the centre of every bump column and
+                                                   two more under each pad
+M8        1.9         5.9          64.4%   --      VDD and VSS alternate over the whole die,
+                                                   40 pairs between the bands
+M8 (each  0.3         --           --      --      one strap of each rail in each band between
+band)                                              a die edge and the partitions, 1.04 um apart
+M7        0.544       20.057       5.4%    7.2%    seven per rail per column over the spine,
+                                                   the channels and the bands, with one of each
+                                                   rail in each channel and both rails in each
+                                                   end band
+M7 (over  0.544       as planned   16.7%   22.1%   the partition's own 20 per rail, in place of
+copies)                                            the others, landing on its M6 straps
+M5, M6    as above    as above     as      as      in the spine, channels and bands
+                                   above   above
+M1, M2    0.018       0.54         6.7%    one in  rails
+                                           seven
+========  ==========  ===========  ======  ======  ==========================================
 
 M8 and M9 carry no signal, so each takes as much metal as the deck allows:
 straps of 1.9 um, under its 2 um maximum width, and 1.04 um or more apart,
@@ -225,6 +239,71 @@ partition at its own sign-off power and the top's cells at an even share of
 the top's own power, fed at the bump points. On the first pass's grid it read
 7.36% on VDD and 6.59% on VSS, where sign-off read 7.34% and 6.57%. The
 candidates and their drops are in the run record on the top grid.
+
+Drop at the stated load
+-----------------------
+
+The limit of 3% per rail holds at 1.25 times the saturation workload's
+power, which gives each level 1.25 times its share of the drop budget:
+1.0% for the partition and 2.0% for the top. ``make ir-load`` checks it on
+both levels' final databases with the flow's own solver (OpenROAD's
+``analyze_power_grid``), at the workload's power and at 1.25 times it, and
+adds the two levels' drops per rail.
+
+Each instance draws the power of its level's last sign-off run, scaled.
+Each wheel macro draws its Liberty view's power at the workload's activity,
+4.72 mW, plus the 1.2 mW per macro that the limits add, so 5.92 mW at the
+workload and 7.40 mW at 1.25 times. The eight macros draw 47.4 of the
+partition's 56.4 mW. Inside the top each partition draws its own run's
+total, and the top's own cells add 14.0 mW. The partition is fed at its 160
+M7 landing points per rail and the top at its bump points (270 on VDD, 225
+on VSS), as in sign-off. The figures are estimates, because the wheel
+macro has a typical view only and draws most of the partition's power.
+
+=========  ====  ==========  =================  ==========  ==================
+Level      Rail  Power (mW)  Drop at workload   Power (mW)  Drop at 1.25 times
+=========  ====  ==========  =================  ==========  ==================
+Partition  VDD   56.44       4.11 mV (0.588%)   70.55       5.14 mV (0.735%)
+Partition  VSS   56.44       3.84 mV (0.549%)   70.55       4.80 mV (0.686%)
+Top        VDD   465.54      6.09 mV (0.870%)   581.93      7.61 mV (1.087%)
+Top        VSS   465.54      7.69 mV (1.098%)   581.93      9.61 mV (1.373%)
+Summed     VDD                                              12.75 mV (1.822%)
+Summed     VSS                                              14.41 mV (2.058%)
+=========  ====  ==========  =================  ==========  ==================
+
+At the workload's own power each figure is the sign-off run's within
+0.02%, and each figure at 1.25 times is 1.25 times the one at the
+workload's power within 0.02%, as a static drop scales with current. Both
+summed figures stay under the 3% (21 mV) limit. The sum adds each level's
+worst point wherever it lies. In the partition both rails are worst in the
+first macro pair's pin channel at the north edge (VDD at 12.96, 88.83 um,
+VSS at 21.52, 89.10 um). In the top VDD is worst on the spine's south edge
+over the third column (320.44, 103.68 um) and VSS at the spine's east end
+by the grant output buffers (557.09, 121.77 um).
+
+.. figure:: ../runs/pictures/partition_ir_load_VDD.png
+
+   Partition VDD drop at 1.25 times the workload's power (``make ir-load``)
+
+.. figure:: ../runs/pictures/partition_ir_load_VSS.png
+
+   Partition VSS drop at 1.25 times the workload's power (``make ir-load``)
+
+.. figure:: ../runs/pictures/top_ir_load_VDD.png
+
+   Top VDD drop at 1.25 times the workload's power (``make ir-load``); the
+   partitions are shown grey, since the top's analysis has one point per
+   partition supply pin
+
+.. figure:: ../runs/pictures/top_ir_load_VSS.png
+
+   Top VSS drop at 1.25 times the workload's power (``make ir-load``)
+
+The solver keeps one node per ten tracks along a strap, and a feed that
+covers no node feeds nothing. The partition's feeds on its 0.544 um M6
+straps are therefore drawn 0.64 um (ten M6 tracks) along the strap. Drawn
+as 0.544 um squares, two VDD and one VSS landing columns fed nothing, and
+VDD read 4.40 mV at the workload's power instead of 4.11 mV.
 
 Clock tree
 ----------
