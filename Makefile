@@ -150,6 +150,7 @@ check-tests: $(PARTITION_DIR)/scan_stitch.odb
 	@echo "check-tests: instance count of a database that does not exist"
 	@ODB=tests/cases/no_such.odb $(OPENROAD) scripts/instance_count.tcl 2>&1 | \
 	  grep "^instance_count: FAIL tests/cases/no_such.odb does not exist" || { echo "check-tests: FAIL, accepted"; exit 1; }
+	@$(MAKE) --no-print-directory handoff-check-cases
 	@echo "check-tests: every check rejected its bad input"
 
 # Top synthesis with the partition as a black box, for the top's early constraint check
@@ -193,19 +194,27 @@ include flow/backend.mk
 include flow/top_backend.mk
 include flow/checks.mk
 include flow/report.mk
+include flow/handoff.mk
+include flow/mbist_top.mk
+include flow/ir_load.mk
 
 # Every level from a clean checkout to GDS, then sign-off and the own checks, partition first
 .PHONY: signoff
 signoff:
+	@mkdir -p build/signoff && rm -f build/signoff/own_checks.failed
 	$(MAKE) gds-partition views-partition
 	-signoff run signoff/$(PARTITION).toml --out build/signoff/$(PARTITION)
-	-$(MAKE) scan-sim-partition mbist-sim-partition reset-sim PARTITION_NETLIST=$(PARTITION_DIR)/final.v
+	$(MAKE) -k scan-sim-partition mbist-sim-partition reset-sim PARTITION_NETLIST=$(PARTITION_DIR)/final.v || \
+	  echo "partition simulations" >> build/signoff/own_checks.failed
 	$(MAKE) gds-top views-top
 	-signoff run signoff/$(TOP).toml --out build/signoff/$(TOP)
-	-$(MAKE) scan-sim-top PARTITION_NETLIST=$(PARTITION_DIR)/final.v
-	-$(MAKE) ir-sum flat-timing clock-tree view-ports
+	$(MAKE) -k scan-sim-top PARTITION_NETLIST=$(PARTITION_DIR)/final.v || echo "scan-sim-top" >> build/signoff/own_checks.failed
+	$(MAKE) -k ir-sum flat-timing clock-tree view-ports || echo "ir-sum, flat-timing, clock-tree or view-ports" >> build/signoff/own_checks.failed
+	$(MAKE) -k mbist-sim-top ir-load instance-count handoff || echo "mbist-sim-top, ir-load, instance-count or handoff" >> build/signoff/own_checks.failed
 	@for level in $(PARTITION) $(TOP); do \
 	  grep -q '"verdict": "PASS"' build/signoff/$$level/report.json || { echo "signoff: $$level is not signed off"; exit 1; }; done
+	@if [ -s build/signoff/own_checks.failed ]; then echo "signoff: own checks failed:"; cat build/signoff/own_checks.failed; exit 1; fi
+	@echo "signoff: both levels SIGNOFF PASS and every own check passed"
 
 # Landing checks, the README's test command
 .PHONY: ci

@@ -111,10 +111,25 @@ Clock tree report              both levels' final netlists and extracted parasit
 Hand-off view pins             each level's abstract LEF and its SS, TT and FF timing views have
                                the final netlist's signal pins with the same directions, and the
                                LEF has VDD and VSS as supply pins
+Chip-level MBIST simulation    the memory test through the top's APB on the final netlists of
+                               the top and its eight partitions (Icarus, without delays): a clean
+                               run, a stuck cell in partition 6, macro 3, address 77, and a
+                               stuck-on mask bit in partition 1, macro 2, each reported at its
+                               partition, macro and first failing address and nowhere else
+Drop at the stated load        the flow's solver on both final databases at the workload's power
+                               and at 1.25 times it; the first must read the sign-off figures
+                               within 1%, the second 1.25 times the first, and the sum per rail
+                               stays under 3%
+Hand-off manifest              every view of both levels present, not empty, not a link, naming
+                               its design, with each SDC standing alone; size and checksum
+                               recorded
 =============================  ================================================================
 
 Each own check is run once on an input that it must reject
-(``make check-tests`` and ``make sim-check-cases``).
+(``make check-tests``, ``make sim-check-cases`` and ``make
+mbist-sim-top-cases``). The drop check at the stated load was seen to stop
+on a missing power table and on limits without ``macro_mw``, by hand and
+not as a target.
 
 Not tested
 ----------
@@ -127,7 +142,11 @@ Not tested
   few cycles before the bridge answers, so the testbench writes them only
   while no ingress is backlogged.
 * The MBIST faults cover 9 of the 64 macro positions, and the only mask
-  fault is a stuck-on bit.
+  fault is a stuck-on bit. At chip level each run plants one fault, only
+  stuck-at-1 cells are planted, and the results are read only after
+  ``MBIST_DONE``.
+* The netlist simulations run without delays, with the project's own
+  models of the flops, latches and clock gates.
 * Scan capture and ``test_mode`` beyond the reset bypass are not simulated;
   scan shift is covered by its own check.
 * Scan capture through the top's 86 chains is not simulated; their shift
