@@ -114,7 +114,8 @@ register of the design except the reset synchronizers has a synchronous
 reset.
 
 The clock insertion from the ``clk`` port, from both levels' sign-off
-netlists and parasitics linked flat (``make clock-tree``):
+netlists and parasitics linked flat (``make clock-tree`` in the clean
+sign-off run of release 1.0):
 
 =========================================  ==================  ==================
 Registers                                  SS, late (ps)       FF, early (ps)
@@ -250,8 +251,8 @@ partitions, which takes a 28-bit age matrix and its update logic, and
 registers the grant bus and the eight win masks of its destination, in
 269 cells.
 
-The placed instances of the final databases (``make instance-count``) are
-given below. Fill cells are not counted.
+The placed instances of the clean run's final databases (``make
+instance-count``) are given below. Fill cells are not counted.
 
 =========================  ==============  ========  ===================
 Placed instances           Each partition  Top       Design

@@ -36,6 +36,8 @@ top, third pass              second ECO       +82.0   0      +8.8     0         
 top, third pass              sign-off         +82.8   0      +8.8     0         open   5,415
 partition, via pads trimmed  sign-off         +68     0      +9.0     0         0      -
 top, hand-off pass           sign-off         +82.8   0      +8.8     0         0      5,415
+partition, clean run         sign-off         +68     0      +9.0     0         0      -
+top, clean run               sign-off         +82.8   0      +8.8     0         0      5,415
 ===========================  ===============  ======  =====  =======  ========  =====  =========
 
 Cell area is the synthesized cell area without macros; on the top's
@@ -73,3 +75,6 @@ Records
 * Hand-off pass: the partition's via pads on the wheel macros trimmed,
   which cleared the top's DRC, both levels' whole sign-off runs after it,
   the top's views, the views' pin check and the clock tree report.
+* Clean sign-off run of release 1.0: one ``make signoff`` from a fresh
+  clone with the corrected limits, both levels at SIGNOFF PASS, each
+  stage's time, the own scripts and the figures against the hand-off pass.

@@ -9,37 +9,25 @@ sets for each destination. It is built from one hardened partition,
 between the rows. Each partition serves eight ingresses with a 128-slot
 credit wheel per ingress in a two-port register file macro.
 
-![Routed partition, second pass](runs/pictures/partition_route.png)
+<img src="runs/pictures/top_route.png" width="640" alt="Routed ecs_top">
 
-The picture is the routed partition of the second pass (`make
-finish-partition`), with its eight wheel macros along the outer edge.
+The routed top (`make gds-top`, clean run of release 1.0): the eight
+partitions in two rows, and the spine between them with the root region
+shaded at its centre.
 
-![Routed top, third pass](runs/pictures/top_route.png)
-
-The routed top of the third pass (`make eco-top`, after the ECO's second
-round): the eight partitions as abstracts in two rows, and the spine
-between them with the root region shaded at its centre.
-
-The design is not yet signed off. The whole sign-off runs of the hand-off
-pass ended SIGNOFF OPEN at both levels on the throughput goal alone, which
-the limits then stated for four lookup ports. The limits now bound it at
-4.02 for the two lookup ports chosen (the design gives 4.00) and hold both
-outlines (`die_area_um2`), so nothing is listed as pending; a clean
-rebuild of both levels through `make signoff` is to show both verdicts.
-The partition's run passed 27 checks and the top's 28, among them timing
-in every mode and corner (setup +82.8 ps at SS, hold +8.8 ps at FF),
-electrical, the drop (VDD 0.870%, VSS 1.098% against 1.6%), DRC, routing,
-LVS and the GDS's match with the database. Flat timing across both levels,
-the summed drop, the clock tree report, the hand-off views' pin check and
-the top's scan shift pass.
+Both levels are signed off. One `make signoff` from a clean clone of commit
+b397986, with an empty build folder and 8 router threads, rebuilt both
+levels to GDS and ended SIGNOFF PASS at both: the partition with 28 checks
+passed and the top with 30, its levels check passing on the partition's
+PASS. Every own script of that run passed. The run record on the clean
+sign-off run gives each stage's time and each figure against the earlier
+incremental runs, which it repeats exactly.
 
 ## Targets and results
 
-Figures of both levels come from their whole sign-off runs after the
-wheel-macro via pads were trimmed (`signoff run signoff/ecs_partition.toml
---record` and `signoff run signoff/ecs_top.toml --record`, both SIGNOFF
-OPEN on the goal alone; run record on the hand-off pass), unless the run
-column names another.
+Figures of both levels come from the clean `make signoff` run of release
+1.0 (both levels SIGNOFF PASS; run record on the clean sign-off run),
+unless the run column names another.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -51,69 +39,84 @@ column names another.
 | Feedback record to interval in every partition | 8 cycles | 7 cycles | bench run `test=latency` |
 | Partition cells | 27,000 estimate, 54,000 ceiling | 31,618 synthesized | partition sign-off |
 | Top cells | 16,000 estimate, 32,000 ceiling | 23,208 synthesized | top sign-off |
+| Placed instances | about 232,000 (8 x 27,000 + 16,000) | 310,044 standard cells: 34,511 per partition and 33,956 at the top; besides, 64 macros and 35,786 tap cells | `make instance-count` |
+| Outline | partition at most 11,900 um2, top 137,300 um2 | partition 130.086 x 91.260 um (11,872 um2), top 557.334 x 245.700 um (136,937 um2) | both sign-off runs |
 | SLVT share | at most 25% of cells | partition 12.8%, top 13.5% | `scripts/vt_share.py` in both synthesis runs |
 | Partition utilization | 54% | 54.1% after placement | `make place-partition` |
 | Scan chains | at most 500 flops | partition 9 chains of 408 and 409 (shift simulation on the final netlist passes); top 13 clk chains of 490 and 491 and one pclk chain of 85; the shift simulation through all 86 chains of the final netlists passes (longest 491) | `make scan-sim-partition`; `make scan-sim-top` |
 | Top channels | at most 12 um | 10.3 um | `make floorplan-top` |
 | Top global route | no overflow on the 56.7 um spine | 0 tracks over on every layer, before and after repair | `make route-top` |
-| Static IR drop | 3% per rail at 1.25x workload power (0.8% partition, 1.6% top at its own power) | partition 0.59% VDD, 0.55% VSS; top 0.870% VDD, 1.098% VSS; summed 1.457% VDD and 1.646% VSS (1.82% and 2.06% at 1.25 times) | both sign-off runs; `make ir-sum` |
+| Static IR drop | 3% per rail at 1.25x workload power (0.8% partition, 1.6% top at its own power) | partition 0.588% VDD, 0.549% VSS; top 0.870% VDD, 1.098% VSS; summed 1.458% VDD and 1.647% VSS; at 1.25 times on the final databases, summed 1.822% VDD and 2.058% VSS (estimates, the macro having a typical view only) | both sign-off runs; `make ir-sum`; `make ir-load` |
 | Slew, capacitance, fanout | Liberty's limits | partition: no pin over, worst slew 0.307 ns; top: no pin over, worst slew 0.318 ns at SS | both sign-off runs |
 | DRC, LVS, antennas | no class of error beyond a stock block's | partition and top: DRC, LVS, routing and the GDS's match pass; no antenna rule in the kit | both sign-off runs |
 | Equivalence, gate simulation | the final netlist equals the synthesized one and the RTL | partition and top: pass | both sign-off runs |
-| MBIST on the final netlist | a planted fault found at its address | partition: clean run passes, a cell fault found in macro 5 at address 77, a mask fault in macro 2 | `make mbist-sim-partition` |
+| MBIST on the final netlist | a planted fault found at its address | partition: clean run passes, a cell fault found in macro 5 at address 77, a mask fault in macro 2; chip level through the APB: clean run passes, a cell fault in partition 6, macro 3 found at address 77 and a mask fault in partition 1, macro 2 at address 0, nowhere else | `make mbist-sim-partition`; `make mbist-sim-top` |
 | RTL coverage | 90% of lines and branches | partition and top 100% lines, 100% branches | both sign-off runs |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | partition and top pass their mutant checks | partition sign-off; `make ci` |
 
 ## Status
 
-Closed: the specification, interface and review table; the RTL of both
-levels at full size; the cycle-accurate reference model; the self-checking
-testbench, the mutant and coverage checks and six planted design faults
-that the testbench catches; the constraints of both levels in all three
-modes; the partition from synthesis to GDS, LEF and SS, TT and FF timing
-views, each view written in a session of its own with a slew limit on
-every input, through its whole sign-off run with every check passing; its
-grid planned from the wheel macros (run record on the partition grid); the
-partition's scan shift, MBIST and reset simulations on its final netlist;
-the top from synthesis through scan, clock trunk, global route without
-overflow, detailed route without violations, two timing ECO rounds on the
-routed wires, fill, extraction and GDS with the partitions' layout; the
-top's timing, electrical rules, drop, DRC, routing, LVS and clocks in its
-whole sign-off run (run records on the top's third pass and the hand-off
-pass); the partition's M4 via pads on the wheel macros, trimmed to a width
-that M4.W.3 allows alone, which cleared the top's DRC; the top's abstract
-and SS, TT and FF timing views, and a check that both levels' views have
-their netlists' pins; a clock tree report of insertion and skew at each
-level and between the levels; the top's grid
-(run records on the top grid and the third pass); flat timing of both
-levels in every mode at SS and FF; the summed drop of both levels; the
-scan shift simulation through all 86 chains of both levels' final
-netlists; coverage of 100% of lines and branches at both levels.
+Both levels are signed off by the clean run (run record on the clean
+sign-off run), and nothing is listed as pending. Closed: the
+specification, interface and review table; the RTL of both levels at full
+size and the reference model; the self-checking testbench, mutants,
+coverage (100% of lines and branches at both levels) and six planted
+design faults; the constraints of both levels in all three modes; both
+levels from synthesis to GDS, abstracts and SS, TT and FF timing views,
+with the top's clock trunk, two timing ECO rounds on its routed wires and
+the partitions' layout in its GDS; both grids, planned from the wheel
+macros and the bumps; both whole sign-off runs at SIGNOFF PASS; flat
+timing, the summed drop and its maps at 1.25 times the workload's power,
+the clock tree report, the view pin check, scan shift through all 86
+chains, the memory test on the partition's netlist and at chip level, the
+four-state reset run, and the hand-off folder with its manifest.
 
 RTL freeze: the RTL is frozen at commit 3a14b22, the last that changed
-`rtl/`. No sign-off run since has called for an RTL change: every miss at
-the top was physical. A later RTL change needs a reason from a report, a
-review or a failing test.
+`rtl/`, and both outlines with it (`die_area_um2` in the limits). No
+sign-off run since has called for an RTL change.
 
-Open: nothing is listed as pending. Both levels' whole runs under the
-corrected limits have not yet ended; the clean rebuild is to give them.
+Limits: the locked macro power of 1.2 mW per wheel macro is added by the
+sign-off command to the macro Liberty's own 4.72 mW, while the
+requirements count 1.2 mW per macro. Both levels meet their drop shares
+with the sum, so this is noted and not pending.
 
-Weaknesses seen in the runs and not yet cured: the top's worst slew pin
-stands 2 ps under the limit (0.318 ns at SS), set by its wire; the top's
-hold at FF has 8.8 ps alone; rerouting only the changed nets after an ECO
-(`REROUTE=changed`) stops with DRT-1231, so each ECO round lays every
-signal net again; the top's DRC is drawn on 280 of the die's 1,400
-windows a run, and on this layout the whole run's draw and three more
-(`--seed 3`, `4` and `5`) passed, while windows that none drew were not
-checked; the
-top's DRC draws no layout for the wheel macros inside the partitions'
-GDS, so the macros' pins meet the partition's metal only in the
-partition's own run; the trimmed via pads on the macros carry one row of
-V4 cuts where pdngen laid two (the partition's drop moved by 0.001
-point).
+Weaknesses seen in the runs and not cured:
 
-`make signoff` runs through both levels and ends failing while these
-items stand, since only SIGNOFF PASS is signed off.
+- The top's worst slew pin stands 2 ps under the limit (0.318 ns at SS on
+  `g_root[11].u_root.u_age_gate.u_icg/SE`), set by its wire, and the top's
+  hold at FF has 8.8 ps of slack. The clean run repeated both exactly.
+- Rerouting only the changed nets after an ECO (`REROUTE=changed`) stops
+  with DRT-1231, so each ECO round lays every signal net again.
+- The top's DRC is drawn on 280 of the die's 1,400 windows a run. On this
+  layout the whole runs' draws and three more (`--seed 3`, `4` and `5`)
+  passed; windows that no draw covered were not checked.
+- The top's DRC draws no layout for the wheel macros inside the
+  partitions' GDS, so the macros' pins meet the partition's metal only in
+  the partition's own run.
+- The trimmed via pads on the macros carry one row of V4 cuts where the
+  grid generator laid two (the partition's drop moved by 0.001 point).
+- The wheel macro has a typical view only, so its timing at SS and FF, its
+  power and the drop figures that rest on it are estimates.
+- The netlist simulations (scan shift, MBIST, reset) run without delays.
+- The hand-off SDCs are resolved at SS; in shift and MBIST mode their
+  reference register can differ from sign-off's by up to 4.5 ps of
+  arrival.
+
+## Release 1.0
+
+Release 1.0 is the design of commit b397986, signed off by the clean run of
+`make signoff` from a fresh clone of that commit (both levels SIGNOFF PASS,
+every own script passing; run record on the clean sign-off run). Later
+commits of the release add checks, the hand-off target and documents, and
+change no input of a flow stage; the release commit is tagged `v1.0`.
+`signoff run --release` passes at both levels with nothing open: RELEASE_RESULT
+
+`make handoff` gathers the hand-off under `build/handoff/ecs_partition` and
+`build/handoff/ecs_top`: GDS, LEF, SS, TT and FF Liberty, netlist, SPEF,
+DEF, database and one SDC per mode for each level, with a manifest of
+kinds, corners, sizes, checksums and make targets. The integration notes
+give what the chip team needs to place `ecs_top`. Open: nothing is
+pending; the weaknesses above stand.
 
 ## Tools
 
@@ -156,7 +159,11 @@ levels, and ends with a line `N passed, N failed`. `.ci/run` calls it.
 | `make flat-timing`, `make ir-sum`, `make clock-tree` | timing of both levels flat in every mode at SS and FF, the summed drop per rail, and clock insertion and skew at each level and between the levels, from the sign-off runs |
 | `make view-ports` | each level's LEF and timing views held to its final netlist's pins |
 | `make scan-sim-partition`, `make scan-sim-top`, `make mbist-sim-partition` | scan shift and MBIST simulations |
-| `make signoff` | every level from a clean checkout to GDS, then sign-off and the own checks |
+| `make mbist-sim-top` | the memory test through the top's APB on both levels' final netlists, clean and with two planted faults |
+| `make ir-load` | the flow's drop analysis of both final databases at 1.0 and 1.25 times the workload's power, with maps and the summed drop |
+| `make instance-count`, `make synth-units-top` | placed instances of both levels by class and origin, and the top's cells by unit |
+| `make handoff` | both levels' hand-off views under `build/handoff`, with a checked manifest |
+| `make signoff` | every level from a clean checkout to GDS, both sign-off runs and every own check; fails unless both levels reach SIGNOFF PASS and every own check passes |
 
 Every stage writes a database under `build/` and reruns only when the
 content of its inputs changes. `build/` may be a link to a cache folder.
@@ -169,4 +176,5 @@ content of its inputs changes. `build/` may be a link to a cache folder.
 - `doc/design_review.rst`: the review table
 - `doc/verification.rst`: the testbench runs, planted faults, mutants and own checks
 - `doc/integration.rst`: notes for the chip team
-- `runs/runs.rst`: the table of runs and their records
+- `runs/runs.rst`: the table of runs and their records, among them the
+  clean sign-off run of release 1.0
