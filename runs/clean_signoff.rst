@@ -61,9 +61,12 @@ top        SIGNOFF PASS, 30 passed; not applicable:       setup +82.8 ps at SS, 
 
 The lock check had nothing to compare in the clean clone, since the
 locked limits lie outside the repository, so it reads not applicable there.
-The limits' copies were compared with the locked files in the working
-repository, where ``signoff run --release`` passed the lock check at both
-levels (below).
+On the clean run's build in the working repository, where the locked files
+can be read, ``signoff run --release`` ended SIGNOFF PASS at both levels
+with nothing open (the partition with 29 checks passed, the top with 31,
+the lock check passing at each), and whole runs with ``--record`` ended
+SIGNOFF PASS with 28 and 30 passed. The record left ``runs/signoff.csv``
+unchanged, since every recorded figure repeated.
 
 Own scripts
 -----------

@@ -109,7 +109,11 @@ Release 1.0 is the design of commit b397986, signed off by the clean run of
 every own script passing; run record on the clean sign-off run). Later
 commits of the release add checks, the hand-off target and documents, and
 change no input of a flow stage; the release commit is tagged `v1.0`.
-`signoff run --release` passes at both levels with nothing open: RELEASE_RESULT
+`signoff run --release` passes at both levels with nothing open, on the
+clean run's build in this repository: the partition SIGNOFF PASS with 29
+checks passed and the top with 31, the lock check among them. Whole runs
+with `--record` on the same build also passed (28 and 30) and left
+`runs/signoff.csv` unchanged, since every figure repeated.
 
 `make handoff` gathers the hand-off under `build/handoff/ecs_partition` and
 `build/handoff/ecs_top`: GDS, LEF, SS, TT and FF Liberty, netlist, SPEF,
