@@ -8,9 +8,7 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # Mode
 # Functional mode holds scan and memory test off.
 set_case_analysis 0 [get_ports test_mode]
-# Functional mode holds scan and memory test off.
 set_case_analysis 0 [get_ports scan_en]
-# Functional mode holds scan and memory test off.
 set_case_analysis 0 [get_ports mbist_mode]
 
 # On-chip variation

@@ -8,7 +8,6 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # Mode
 # Memory test runs at speed with scan off.
 set_case_analysis 0 [get_ports test_mode]
-# Memory test runs at speed with scan off.
 set_case_analysis 0 [get_ports scan_en]
 # The engine drives the macros in this mode.
 set_case_analysis 1 [get_ports mbist_mode]

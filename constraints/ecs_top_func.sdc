@@ -9,9 +9,7 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # Mode
 # Functional mode holds scan and memory test off.
 set_case_analysis 0 [get_ports test_mode]
-# Functional mode holds scan and memory test off.
 set_case_analysis 0 [get_ports scan_en]
-# Functional mode holds scan and memory test off.
 set_case_analysis 0 [get_ports mbist_mode]
 
 # On-chip variation
@@ -62,21 +60,20 @@ set_output_delay {*}$core_outside -max 470 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
 # Resets
-# rst_n is asynchronous and only clears the reset synchronizer, so bound it to one core period without a hold check.
+# rst_n is asynchronous and only clears the reset synchronizer, so bound it to one core period
+# without a hold check.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
-# rst_n is asynchronous and only clears the reset synchronizer, so bound it to one core period without a hold check.
 set_false_path -hold -from [get_ports rst_n]
-# presetn is asynchronous and only clears its synchronizer, so bound it to one APB period without a hold check.
+# presetn is asynchronous and only clears its synchronizer, so bound it to one APB period without a
+# hold check.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
-# presetn is asynchronous and only clears its synchronizer, so bound it to one APB period without a hold check.
 set_false_path -hold -from [get_ports presetn]
 
 # Crossings between clk and pclk
-# The APB handshake crosses through two-flop synchronizers with its data held, so bound each crossing to one core period.
+# The APB handshake crosses through two-flop synchronizers with its data held, so bound each crossing
+# to one core period.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-# The APB handshake crosses through two-flop synchronizers with its data held, so bound each crossing to one core period.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # The clocks are asynchronous, so a crossing has no hold relation.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-# The clocks are asynchronous, so a crossing has no hold relation.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -50,9 +50,7 @@ set_output_delay {*}$core_outside -min 0 $core_outputs
 # Crossings between clk and pclk
 # The clocks are asynchronous in shift too, so bound each crossing to one shift period.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-# The clocks are asynchronous in shift too, so bound each crossing to one shift period.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # The clocks are asynchronous, so a crossing has no hold relation.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-# The clocks are asynchronous, so a crossing has no hold relation.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -1,13 +1,7 @@
-# Grid plan estimate: the static drop of the partition's grid recipe on a placed database, fed at
-# the M7 landings that the recipe asks of the top. This is the flow's own planning estimate, made
-# before a sign-off run: it lays the recipe of flow/partition_grid.tcl afresh over the placed cells
-# (signal wires are ignored by the solver), takes each instance's power from the power table of an
-# earlier sign-off run (instance, cell, internal, switching, leakage, total in W), adds the macro
-# allowance, and reads the kit's wire and via resistances from the platform's RC settings.
-#
-# Environment: ODB, POWER_TSV, MACRO_MW, OUT_DIR, and PLAN_SETTINGS, an optional Tcl file of
-# setting overrides for a candidate recipe.
+# Partition grid plan estimate
 
+# Read the grid recipe, any setting overrides of a candidate recipe (PLAN_SETTINGS, an optional Tcl
+# file), and the placed database (ODB)
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/partition_grid.tcl
 if {[info exists ::env(PLAN_SETTINGS)] && $::env(PLAN_SETTINGS) ne ""} {
@@ -18,7 +12,8 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
-# Take the supply wires and pins off and lay the recipe again
+# Take the supply wires and pins off and lay the recipe of flow/partition_grid.tcl afresh over the
+# placed cells. The solver ignores the signal wires.
 foreach name {VDD VSS} {
   set net [$block findNet $name]
   foreach swire [$net getSWires] {
@@ -42,8 +37,8 @@ foreach name {VDD VSS} {
   }
 }
 
-# Wire resistance per square from the kit's per-micron figure of a minimum-width wire, and each
-# cut's resistance, both from the platform's RC settings (kilohm there)
+# Set the kit's wire resistance per square from its per-micron figure of a minimum-width wire, and
+# each cut's resistance, both from the platform's RC settings (kilohm there)
 set source [open $platform_dir/setRC.tcl]
 set rc_text [read $source]
 close $source
@@ -62,7 +57,9 @@ if {$layers_set < 12} {
   error "ir_plan: only $layers_set layer resistances found in $platform_dir/setRC.tcl"
 }
 
-# Instance power from the table, with the macro allowance added to each wheel macro
+# Set each instance's power from the power table of an earlier sign-off run (POWER_TSV, with
+# instance, cell, internal, switching, leakage and total in W), and add the macro allowance
+# (MACRO_MW, in mW) to each wheel macro
 set source [open $::env(POWER_TSV)]
 gets $source header
 set powered 0
@@ -86,7 +83,9 @@ while {[gets $source line] >= 0} {
 close $source
 puts [format "ir_plan: %d instances powered, %.2f mW" $powered [expr {$total * 1000}]]
 
-# Feed each rail at its landings: the crossings of the M7 straps with the rail's M6 straps
+# Feed each rail at the M7 landings that the recipe asks of the top, which are the crossings of the M7
+# straps with the rail's M6 straps, and solve for its static drop. This is the flow's own planning
+# estimate ahead of a sign-off run, and it writes its report and voltage files to OUT_DIR.
 set landings [partition_landing_xs]
 set report [open $out_dir/ir_plan.txt w]
 foreach name {VDD VSS} voltage {0.7 0.0} {

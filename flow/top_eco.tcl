@@ -1,26 +1,14 @@
-# Timing ECO on the routed top: hold and removal, and slew and capacitance with a margin, on the
-# routed wires' own extracted parasitics at SS, TT and FF. With nothing to repair, the routed database
-# is kept; otherwise the new cells are legalized with every other cell held in place, and the signal
-# nets are routed again on a new global route.
-#
-# The stage times the flow's constraints, which leave the mode pins free so that the functional, scan
-# shift and memory test paths are all timed, with the partitions by their routed timing views. Scan
-# shift also drives rst_n and presetn against their clocks (minimum delay 0 at the mean arrival), where
-# the functional mode cuts their hold paths: the stage times those too, so that the removal checks at
-# the reset synchronizers are repaired. Hold repair on the global route's estimates left misses of up
-# to 22 ps at FF on the routed wires in the first pass, and the removal of rst_n was not repaired.
-#
-# Environment: OUT_DIR, NUM_CORES, PARTITION_DIR, DESIGN_NAME (ecs_top or ecs_partition), IN_ODB,
-# OUT_ODB, SDC (the functional constraints), HOLD_MARGIN and SLEW_MARGIN in ps and percent, and
-# SIGNAL_LAYERS, CLOCK_LAYERS and LAYER_ADJUSTMENTS (pairs of layers and adjustment), the routing
-# settings of the stage that routed it.
+# Top timing ECO
 
+# Load the shared steps, writing to OUT_DIR on NUM_CORES threads
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/top_backend.tcl
 set_thread_count $::env(NUM_CORES)
 set corners {SS TT FF}
 
+# Read the routed database (IN_ODB). DESIGN_NAME is ecs_top or ecs_partition, and the top reads each
+# partition as the routed timing view in PARTITION_DIR.
 read_corner_liberty $corners
 if {$::env(DESIGN_NAME) eq "ecs_top"} {
   read_partition_views $corners
@@ -31,9 +19,10 @@ set dbu [$block getDbUnitsPerMicron]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
-# Extract the routed wires with the kit's one set of rules, which serves every corner, in a session of
-# its own: the extractor drops the router's patches from the database that it reads, and the router
-# here keeps every wire that the repair does not touch, patches included
+# Extract the routed wires, since hold repair on the global route's estimates left misses of up to
+# 22 ps at FF on the routed wires in the first pass. The kit's one set of rules serves every corner.
+# Run the extractor in a session of its own, because it drops the router's patches from the database
+# that it reads, and the router here keeps every wire that the repair does not touch, patches included.
 set ::env(SPEF) $out_dir/eco_before.spef
 exec [info nameofexecutable] -no_init -exit [file dirname [info script]]/top_extract.tcl \
   >& $out_dir/eco_extract.log
@@ -41,10 +30,15 @@ foreach corner $corners {
   read_spef -corner $corner $out_dir/eco_before.spef
 }
 
-# The flow's constraints, and the reset ports' hold paths as scan shift drives them
+# Read the functional constraints (SDC) as the flow reads them, with the mode pins left free so that
+# the functional, scan shift and memory test paths are all timed. The functional mode cuts the hold
+# paths from rst_n and presetn, but scan shift drives both against their clocks (minimum delay 0 at the
+# mean arrival), so time those paths too. The first pass did not, and left the removal of rst_n at the
+# reset synchronizers unrepaired.
 set ::clock_tree_built 1
 read_reset_timed_constraints $::env(SDC) $out_dir/eco.sdc eco
 
+# Report the starting slack and checks
 report_corner_slack "eco: before"
 report_check_types -max_slew -max_capacitance -violators > $out_dir/eco_design_before.rpt
 proc report_design_checks {stage} {
@@ -59,8 +53,9 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair on the extracted parasitics, inside an incremental global route with the routing layers and
-# adjustments of the stage that routed the database
+# Repair slew and capacitance with a margin, then the reset paths and hold, inside an incremental global
+# route. SIGNAL_LAYERS, CLOCK_LAYERS and LAYER_ADJUSTMENTS (pairs of layers and adjustment) are the
+# settings of the stage that routed the database. SLEW_MARGIN is in percent and HOLD_MARGIN in ps.
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 foreach {layers adjustment} $::env(LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layers $adjustment
@@ -72,7 +67,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 global_connect
 
 # Tell the new and resized instances from the rest, and hold the rest in place while the new ones are
-# legalized
+# legalized. With nothing changed, keep the routed database as it is.
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
@@ -99,16 +94,17 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Route again. With REROUTE = all, take off every signal wire, keep the supply's, and let the router
-# lay all signal nets afresh on the new guides: the router here routes every net that has a guide,
-# and the incremental global route gives every net one, so that on the second pass a net that kept its
-# old wires was routed over them. Rerouting every net moves the clock wires too, and on the third pass
-# a scan path that had 10.8 ps of hold at FF before the ECO had -5.7 ps after it. With REROUTE =
-# signal, the clock nets keep their wires and lose their guides, unless a new or resized instance is on
-# one, and every other signal net is laid again. With REROUTE = changed, only the nets on or beside a
-# new or resized instance are laid again; on the third pass the router then stopped with DRT-1231 on a
-# flop's scan enable pin far from any change, on a scan enable net that a new buffer had split, even
-# with the signal nets of every instance within 1.5 um of a change laid again too.
+# Take off the wires of the nets to be routed again, keeping the supply's.
+# REROUTE = all lays every signal net afresh on the new guides. The router routes every net that has a
+# guide and the incremental global route gives every net one, so on the second pass a net that kept its
+# old wires was routed over them. Rerouting every net moves the clock wires too, and on the third pass a
+# scan path with 10.8 ps of hold at FF before the ECO had -5.7 ps after it.
+# REROUTE = signal lets the clock nets keep their wires and lose their guides, unless a new or resized
+# instance is on one, and lays every other signal net again.
+# REROUTE = changed lays again only the nets on or beside a new or resized instance. On the third pass
+# the router then stopped with DRT-1231 on a flop's scan enable pin far from any change, on a scan
+# enable net that a new buffer had split, even with the signal nets of every instance within 1.5 um of
+# a change laid again too.
 set reroute [expr {[info exists ::env(REROUTE)] ? $::env(REROUTE) : "all"}]
 set touched {}
 if {$reroute eq "changed"} {
@@ -196,6 +192,7 @@ if {$reroute ne "all"} {
   puts "eco: guides cleared on $cleared nets that keep their wires"
 }
 
+# Route in detail, stopping on any violation
 file delete $out_dir/eco_drc.rpt
 detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1
 set drc_markers 0
@@ -214,9 +211,10 @@ if {$drc_markers > 0} {
   error "eco: $drc_markers router violations left"
 }
 
-# Write the database before the extraction, which drops the router's patches. On the second pass the
-# database was written after it, and sign-off's routing check found 23,953 minimum-area markers on M2
-# and thousands more, where the first pass's routed database, written before any extraction, passed.
+# Write the database (OUT_ODB) before the extraction, which drops the router's patches. On the second
+# pass the database was written after it, and sign-off's routing check found 23,953 minimum-area
+# markers on M2 and thousands more, where the first pass's routed database, written before any
+# extraction, passed.
 write_db $::env(OUT_ODB)
 
 # Time the result on its own extraction

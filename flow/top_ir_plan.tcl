@@ -1,20 +1,15 @@
-# Top grid plan estimate: the static drop of the top's grid from its bumps to the partitions' M7
-# landings and its own cells' rails. This is the flow's own planning estimate, made on the grid stage's
-# database before a sign-off run: each partition draws the power of its own sign-off run, the top's own
-# cells share the top's own power evenly, each rail is fed at the bump points that the grid stage
-# writes, and the kit's wire and via resistances come from the platform's RC settings, with M8 and M9
-# at the 0.01 kilohm per micron of a minimum-width wire that the platform leaves out.
-#
-# Environment: ODB, SOURCES (the grid stage's power_sources.toml), PARTITION_MW, TOP_MW, OUT_DIR.
+# Top grid plan estimate
 
+# Read the placed database (ODB)
 source [file dirname [info script]]/common.tcl
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
-# Wire resistance per square from the per-micron figure of a minimum-width wire, and each cut's
-# resistance, from the platform's RC settings (kilohm there)
+# Set the kit's wire resistance per square from the per-micron figure of a minimum-width wire, and each
+# cut's resistance, from the platform's RC settings (kilohm there). The platform leaves out M8 and M9,
+# which are set to 0.01 kilohm per micron of a minimum-width wire.
 set source [open $platform_dir/setRC.tcl]
 set rc_text [read $source]
 close $source
@@ -36,7 +31,8 @@ dict for {name value} $resistances {
   }
 }
 
-# Power: each partition its own run's, the top's cells an even share of the top's own
+# Give each partition the power of its own sign-off run (PARTITION_MW) and each of the top's own cells
+# an even share of the top's own power (TOP_MW)
 set partition_w [expr {$::env(PARTITION_MW) / 1000.0}]
 set cells {}
 set partitions 0
@@ -60,7 +56,7 @@ foreach name $cells {
 puts [format "top_ir_plan: 8 partitions at %.2f mW, %d cells sharing %.2f mW, %.2f mW in all" \
   $::env(PARTITION_MW) [llength $cells] $::env(TOP_MW) [expr {8 * $::env(PARTITION_MW) + $::env(TOP_MW)}]]
 
-# Feed points from the grid stage's list, as pins on M9
+# Read the bump points that the grid stage writes to its power_sources.toml (SOURCES)
 set handle [open $::env(SOURCES)]
 set net ""
 set points [dict create VDD {} VSS {}]
@@ -75,6 +71,9 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 
+# Feed each rail at its bump points as pins on M9, and solve for the static drop from the bumps to the
+# partitions' M7 landings and the top's own cell rails. This is the flow's own planning estimate ahead
+# of a sign-off run, and it writes its report and voltage files to OUT_DIR.
 set report [open $out_dir/top_ir_plan.txt w]
 foreach name {VDD VSS} voltage {0.7 0.0} {
   set net [$block findNet $name]

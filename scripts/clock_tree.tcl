@@ -1,16 +1,11 @@
-# Clock insertion delay and skew at each level and between the levels, from both levels' final
-# netlists and extracted parasitics linked flat, at one corner in the functional mode.
-#
-# The corner's arrival is the late one at SS and the early one at FF, the arrivals that set up and
-# hold see there. Reported, for clk: the top's own registers; the eight partitions' clk pins; each
-# partition's registers, with its insertion counted from its own clk pin; all registers of both
-# levels together; and the top's feedback and grant port registers about their mean. For pclk, the
-# APB registers. A report, not a judge: it stops on an input that it cannot read or a group that it
-# finds empty, and the clocks' limits are the sign-off command's.
+# Clock insertion delay and skew
 
 set script_dir [file dirname [file normalize [info script]]]
 source $script_dir/../flow/settings.tcl
 
+# Take the late arrivals at SS and the early ones at FF, which are the ones that setup and hold see
+# there. The script only reports, and leaves the clocks' limits to the sign-off command. It stops on
+# an input that it cannot read or a group that it finds empty.
 set corner $::env(CORNER)
 if {$corner ni {SS FF}} {
   puts "clock_tree: FAIL corner $corner is not SS or FF"
@@ -20,6 +15,7 @@ set property [expr {$corner eq "SS" ? "arrival_max_rise" : "arrival_min_rise"}]
 set edge [expr {$corner eq "SS" ? "late" : "early"}]
 puts "clock_tree: corner $corner, $edge arrivals"
 
+# Link both levels' final netlists flat with their extracted parasitics, in the functional mode (SDC)
 foreach variable {PARTITION_NETLIST TOP_NETLIST TOP_SPEF PARTITION_SPEF SDC} {
   if {![file exists $::env($variable)]} {
     puts "clock_tree: FAIL missing $variable $::env($variable)"
@@ -98,13 +94,13 @@ foreach pin [all_registers -edge_triggered -clock clk -clock_pins] {
 }
 set apb_times [lmap pin [all_registers -edge_triggered -clock pclk -clock_pins] {arrival $pin}]
 
-# The top's level
+# Report the top's own registers on clk, and the APB registers on pclk
 set top_mean [report "top clk" $top_times]
 report "top pclk" $apb_times
 
-# The partitions' clk pins, from the top's trunk. A block's pin has no arrival of its own once the
-# levels are linked flat, so each copy's is the mean arrival at the cells that its clk pin drives
-# inside it: the roots of its own tree.
+# Report the eight partitions' clk pins, from the top's trunk. A block's pin has no arrival of its own
+# once the levels are linked flat, so each copy's is taken as the mean arrival at the cells that its
+# clk pin drives inside it, which are the roots of its own tree.
 set pin_times {}
 foreach copy $copies {
   set net [sta::find_net $copy/clk]
@@ -117,7 +113,7 @@ foreach copy $copies {
 }
 report "partition clk pins" $pin_times pins
 
-# Each partition's own tree, from its clk pin
+# Report each partition's registers, with the insertion counted from its own clk pin
 set all_partition {}
 set inner_all {}
 foreach copy $copies pin_time $pin_times {
@@ -129,14 +125,14 @@ foreach copy $copies pin_time $pin_times {
 }
 report "partitions inside, all" $inner_all
 
-# Between the levels
+# Report all registers of both levels together
 set partition_mean [report "partition registers" $all_partition]
 report "both levels" [concat $top_times $all_partition]
 puts [format "clock_tree: partition registers' mean arrival %+.1f ps from the top's" \
   [expr {$partition_mean - $top_mean}]]
 
-# The top's port registers, about their mean: the first registers behind the feedback inputs and the
-# last registers ahead of the grant outputs
+# Report the top's port registers about their mean, which are the first registers behind the feedback
+# inputs and the last registers ahead of the grant outputs
 set top_registers [dict create]
 foreach pin [all_registers -edge_triggered -clock clk -clock_pins] {
   if {[llength [split [get_full_name $pin] /]] == 2} {
