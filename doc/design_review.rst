@@ -5,7 +5,9 @@ The plan was reviewed twice against the requirements alone, by working
 concrete cases through it. Each fault below was shown with a failing case and
 fixed in the plan before the RTL was written, and each has a test or run that
 covers it. Rows R1 to R10 come from the first review, S1 to S4 from the
-second, and P1 to P4 were found while the specification was written. The
+second, and P1 to P4 were found while the specification was written. Rows
+E1 to E3 come from the review of release 1.1, which adds the destination
+enable as an ECO of the top and leaves the partition as it is. The
 testbench runs are named as ``+test=NAME`` in the testbench.
 
 .. list-table::
@@ -159,3 +161,43 @@ testbench runs are named as ``+test=NAME`` in the testbench.
      - low
      - ``mbist_mode`` changes only during a core reset, which starts a sweep.
      - ``mbist`` run
+   * - E1
+     - Enables that reset to 1 with the core reset. Port 5 is disabled and
+       ``rst_n`` is asserted alone, as after every memory test. Every bit
+       returns to 1, and about 400 cycles later grants to the down port 5
+       resume, one per ingress about every 266 cycles.
+     - medium
+     - Both registers reset to 0 with the core reset, and ``presetn`` leaves
+       them alone. Software enables the ports whose links are up after each
+       core reset. ``ID`` changes so that software can tell the releases
+       apart.
+     - ``reset_core`` run (a core reset with destinations disabled, no grant
+       until a bit is written, an enable write in the first cycle after the
+       reset), the four-state reset simulation, and the planted fault
+       ``enable_reset_to_one``
+   * - E2
+     - A fixed count from ``apb_pready`` to the last grant of a disabled
+       destination. The write acts at edge W and the last grant leaves at
+       W + 2, but ``apb_pready`` follows through two ``pclk`` flops at a phase
+       that moves between accesses, so the count differs from one access to
+       the next.
+     - medium
+     - The Interface document gives bounds from ``apb_pready``: no grant of
+       ``d`` after a clearing write, and a grant by P + 24 for every partition
+       that holds a credit after a setting write. Only the reference model
+       gives the exact edge.
+     - ``random`` runs (every bit cleared and set again in mid-traffic, with
+       ``apb_pready`` in every quarter of the ``clk`` cycle), ``late_clear``
+       (a disable at edges 2 to 6 of an offer), ``root_fairness`` and
+       ``reset_core``. The testbench asserts both bounds and compares every
+       grant with the model.
+   * - E3
+     - A pipeline copy of the enables at the root region. It is fed over the
+       same 280 um from the west end, so it does not shorten the path, it
+       moves the stop by a cycle, and its 128 new flops bring the 13 core
+       chains to exactly 500 or over (6,377 flops leave 123 places).
+     - medium
+     - One set of 64 flops in the register block, on the direct path to the
+       root arbiters. They fit the chains with at least 54 places to spare.
+     - The ECO's placed and routed timing at SS and FF, flat timing in every
+       mode, and the top's scan shift simulation with its chain lengths

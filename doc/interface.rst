@@ -108,7 +108,8 @@ for an ingress and destination.
 Grants
 ------
 
-Each destination gets at most one grant a cycle. A grant names the ingress
+Each destination gets at most one grant a cycle, and none while its bit in
+``DEST_ENABLE_LO`` or ``DEST_ENABLE_HI`` is 0. A grant names the ingress
 whose credit won the root arbitration, and every grant consumes exactly one
 credit. A lone credit of interval ``v`` is granted at the output edge five
 edges after its slot read, and its slot read happens ``v`` slots after the
@@ -135,7 +136,7 @@ list ends with ``apb_pslverr`` and has no effect; a read then returns 0.
 =======  ======================  ======  ==============  ==============================================
 Offset   Name                    Access  Reset           Fields
 =======  ======================  ======  ==============  ==============================================
-0x000    ``ID``                  RO      0x0EC5_0100     design identifier
+0x000    ``ID``                  RO      0x0EC5_0110     design identifier
 0x004    ``CTRL``                WO      0               bit 0 ``MBIST_START``: write 1 to start the test
 0x008    ``STATUS``              RO      0               bit 0 ``MBIST_DONE`` (all partitions), bit 1 ``MBIST_MODE``
 0x00C    ``MBIST_SELECT``        RW      0               bits 2:0, macro (local ingress) whose results are read
@@ -144,11 +145,23 @@ Offset   Name                    Access  Reset           Fields
 0x020    ``OCC_FACTOR_LO``       RW      0x1010_1010     byte ``k``: occupancy factor ``k``, k = 0 to 3
 0x024    ``OCC_FACTOR_HI``       RW      0x1010_1010     byte ``k - 4``: occupancy factor ``k``, k = 4 to 7
 0x028    ``MARK_FACTOR``         RW      0x0000_0010     bits 7:0, mark factor
+0x030    ``DEST_ENABLE_LO``      RW      0               bit ``d``: destination ``d`` enabled, d = 0 to 31
+0x034    ``DEST_ENABLE_HI``      RW      0               bit ``d - 32``: destination ``d`` enabled, d = 32 to 63
 0x100    ``BASE_j``, j = 0..15   RW      0x7F7F_7F7F     byte ``b`` bits 6:0: base interval of destination ``4j + b``
 =======  ======================  ======  ==============  ==============================================
 
 ``BASE_j`` lies at ``0x100 + 4j``. Bit 7 of each byte reads 0. A base of 0
 gives a product of 0, which the clamp turns into interval 1.
+
+``ID`` was 0x0EC5_0100 in release 1.0. Release 1.1 adds the two
+``DEST_ENABLE`` registers, and the new value lets software tell the
+releases apart.
+
+A destination whose enable bit is 0 gets no grant. Its credits are kept in
+the partitions and granted once the bit is set again, so you can stop the
+credits to an egress port whose link is down without a reset and without
+touching the other 63 destinations. The core reset clears both registers,
+and ``presetn`` leaves them as they are.
 
 ``CTRL`` reads 0. ``MBIST_START`` has an effect only while ``mbist_mode`` is
 1. ``MBIST_DONE`` is 1 when every partition's ``mbist_done`` is 1. A read of
@@ -160,6 +173,52 @@ Register accesses take effect at the core side when its synchronizer has
 seen the request, so a write changes the rate unit some cycles before
 ``apb_pready`` rises. Every table holds the new settings within 71 cycles
 of ``apb_pready``.
+
+Boot sequence
+~~~~~~~~~~~~~
+
+Every destination comes out of a core reset disabled, after power-up and
+after every reset that you apply alone, such as the one that ends a memory
+test. After each core reset:
+
+1. Wait until the bridge sees the core out of reset, two ``pclk`` edges
+   after the core leaves it. An access before that ends with
+   ``apb_pslverr``.
+2. Write ``BASE_j``, the occupancy factors and the mark factor as needed.
+3. Write ``DEST_ENABLE_LO`` and ``DEST_ENABLE_HI`` with a 1 for every
+   egress port whose link is up.
+
+Afterwards, write a 0 to a port's bit when its link goes down and a 1 when
+it comes back.
+
+Enable timing
+~~~~~~~~~~~~~
+
+A write of the enables takes effect at the core edge W at which the core
+side performs it. The acknowledge then crosses into ``pclk`` through two
+flops and the bridge's answer register, so ``apb_pready`` rises more than
+two ``pclk`` periods (20 ns, 17 ``clk`` cycles) after W, and the phase of
+``pclk`` moves the exact count from one access to the next. The bounds are
+therefore given from P, the first ``clk`` edge at which ``apb_pready`` of
+the write is 1. Only the reference model knows W.
+
+=====================  ========================================================================
+Write                  Bound
+=====================  ========================================================================
+clears bit ``d``       No ``grant_valid[d]`` at edge P or later, until a write sets the bit.
+sets bit ``d``         Every partition that holds a credit for ``d``, eligible at edge W and
+                       backlogged until it is granted, is granted ``d`` by edge P + 24.
+=====================  ========================================================================
+
+The numbers follow from the pipeline. P is at least W + 18, because
+W + 17 comes 19.99 ns after W. An offer captured at edge W is granted at
+W + 2, which is at least 16 edges before P. After a setting write, a
+partition that holds a credit loads an offer by W + 4, since a credit that
+loses is offered again within five edges, and then at least every fifth
+edge. Least-recently-granted order grants it within eight offers, and the
+grant leaves three edges after its offer is loaded, by
+W + 4 + 7 x 5 + 3 = W + 42, which is P + 24 at the latest. Grants of ``d``
+can start from W + 3, so they usually resume before ``apb_pready``.
 
 Where requests meet
 -------------------
@@ -195,6 +254,21 @@ APB reset during an access                  The access is abandoned, and a write
                                             access (``apb_pready`` stays 0) until the core side has dropped the
                                             acknowledge of the abandoned handshake.
 ``MBIST_START`` while a test runs           Ignored.
+Clearing enable write, captured offer       An offer captured at the root arbiter at edge W or earlier is
+                                            granted, at edge W + 2 at the latest. Later offers are not
+                                            captured, and their credits stay eligible and in flight.
+Setting enable write, held credits          The held credits are offered again and granted in
+                                            least-recently-granted order. The bound of eight offers holds
+                                            from the first offer loaded at or after edge W.
+Backlog clear while disabled                The credit is dropped as for any clear, one edge after the clear
+                                            acts, or one edge after the result of its offer (a loss) if it is
+                                            on offer. No grant follows, and a later set starts a new credit.
+Core reset with destinations disabled       Both enable registers return to 0 and no destination is granted
+                                            until its bit is written. A write of the enables in the first
+                                            cycle after the reset follows the row for that cycle above.
+APB reset during an enable write            The write is abandoned. If the core side has performed it, the
+                                            enables keep the new value, otherwise the old one; ``presetn``
+                                            itself never changes them.
 ==========================================  ==================================================================
 
 Resets
@@ -202,10 +276,12 @@ Resets
 
 A core reset (``rst_n``) alone returns every core register, all eight
 partitions and the rate unit to their reset values, drops every backlog,
-credit and offer, and starts a new wheel clear sweep. The APB bridge keeps
-running and answers accesses as the table above says. ``grant_valid`` is 0
-from the first ``clk`` edge after ``rst_n`` falls, and grants resume only
-after new updates.
+credit and offer, and starts a new wheel clear sweep. It clears both
+enable registers, so no destination is granted until software enables it
+again. The APB bridge keeps running and answers accesses as the table
+above says. ``grant_valid`` is 0 from the first ``clk`` edge after
+``rst_n`` falls, and grants resume only after new updates.
 
 An APB reset (``presetn``) alone resets the bridge and its synchronizers.
-Scheduling, grants and all register contents are unaffected.
+Scheduling, grants and all register contents, the enables included, are
+unaffected.

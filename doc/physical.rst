@@ -22,7 +22,9 @@ placement. The core is 129.006 x 90.180 um inside a die of 130.086 x
 91.260 um, with its long edge facing the spine. The placed run
 (``make place-partition``) measures 54.1%.
 
-Both outlines are frozen with the RTL at commit 3a14b22. The partition's
+Both outlines are frozen with the RTL of release 1.0 at commit 3a14b22.
+Release 1.1 changes the top's RTL by a change request (destination
+enable) and keeps both outlines. The partition's
 die of 130.086 x 91.260 um (11,872 um2) and the top's die of 557.3 x
 245.7 um (136,937 um2) are held by the sign-off goals ``die_area_um2``,
 at most 11,900 um2 for the partition and 137,300 um2 for the top. A change

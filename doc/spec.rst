@@ -46,7 +46,8 @@ How a credit moves
 5. At the top, the root arbiter of each destination picks the offering
    partition that was granted least recently. It drives ``grant_valid`` and
    ``grant_ingress`` for that destination and returns a win bit to the
-   winning partition.
+   winning partition. A destination that software has disabled takes no
+   offer, so its credits wait in their partitions.
 6. A win clears the credit's eligible and in-flight bits, so the picker can
    choose that destination again. A losing offer stays eligible and is
    offered again.
@@ -326,6 +327,39 @@ retry period of a losing partition: a partition that offers is granted
 within its eighth offer, since at most seven others are ahead of it and
 each of them moves behind it when granted.
 
+Destination enable
+~~~~~~~~~~~~~~~~~~
+
+Each root arbiter has an ``enable`` input, bit ``d`` of the destination
+enable registers in the register block. The enable is ANDed into the D
+input of the candidate register: at edge 3 a disabled destination loads
+``offer_valid`` 0 for all eight partitions, as if none of them offered. No
+grant and no win follow, and the age matrix holds its order.
+
+The partitions see an ordinary loss. The offer's history entry expires
+after four edges, the credit stays eligible and in flight, and the
+destination arbiter offers that ingress or another one again, a lone
+credit every fifth edge. No credit is lost or duplicated, and an ingress
+still holds at most one credit per destination. The ingress's other
+destinations are picked as before, because the picker skips a destination
+that has a credit in flight. A backlog clear while the destination is
+disabled follows the rule of the credit state above: the credit is dropped,
+unless it is on offer, in which case its result (a loss) decides.
+
+Call W the edge at which a write of the enables takes effect in the
+register block. An offer captured at edge W or earlier is still granted, at
+the grant output's edge W + 2 at the latest, and no offer captured after W
+is. After a write that sets the bit, every offer loaded at edge W or later
+is captured, so the bound of eight offers holds from the first offer
+loaded at or after W. With every bit set the design behaves exactly as
+release 1.0, cycle for cycle, from the edge at which the last bit was set.
+The Interface document gives the bounds counted from ``apb_pready``.
+
+There is one set of enables, in the register block at the spine's west
+end. A pipeline copy at the root arbiters would be fed over the same wire,
+so it would not shorten the path, and it would move the stop by a cycle and
+add 64 flops to the core chains (the Design review, row E3).
+
 Rate unit
 ~~~~~~~~~
 
@@ -387,6 +421,12 @@ and not performed. The bridge also synchronizes the core reset into
 ``apb_pslverr``, has no effect and raises no request. During ``presetn`` the
 bridge drives ``apb_pready`` and ``apb_pslverr`` low and takes no access.
 
+The register block holds the 64 destination enables as two words of
+``clk`` flops, each behind its own clock gate, which opens for a performed
+write of that word and during the core reset. The core reset clears them,
+and ``presetn`` does not reach them. The enables are scan flops in the
+top's core chains.
+
 MBIST control
 ~~~~~~~~~~~~~
 
@@ -406,7 +446,8 @@ Edge  Level      Step
 0     partition  slot read (macro clock to output 218 ps at typical)
 1     partition  read data ORed into ``eligible``
 2     partition  destination arbiters pick; candidate register loaded
-3     top        candidate captured at the root arbiter's input register
+3     top        candidate captured at the root arbiter's input register,
+                 gated by the destination's enable
 4     top        root arbitration; grant and win registers loaded
 5     top        grant output register loaded; win captured at the partition
 6     partition  ``eligible`` and ``inflight`` of the winner cleared

@@ -11,6 +11,21 @@ that fails on a second grant for one credit, the latency bounds, grant
 spacing derived from the specification, and the rules of the Interface
 document near resets.
 
+A write of the destination enables acts at a core edge that depends on the
+phase of ``pclk``, so the model runs the register handshake cycle by cycle
+from the APB pins and applies the enables at that edge. The testbench
+compares the model's ``apb_pready`` with the design's at every ``pclk``
+cycle. Two assertions hold the enable bounds of the Interface document
+without the model: no grant of a destination from the first ``clk`` edge
+that sees ``apb_pready`` of a clearing write (or from a core reset) until a
+setting write starts, and a grant for every listed held credit by that edge
+plus 24 after a setting write. A third asserts that each enable write acted
+18 to 26 edges before that edge, taking the edge from the model.
+
+Every run enables all 64 destinations after each core reset, as the boot
+sequence of the Interface document asks, and the workload's figure
+``cycles_per_credit`` is 4.0000, as in release 1.0.
+
 The testbench is run by ``signoff`` at both levels. The partition is tested
 where it stands, as all eight copies inside the top.
 
@@ -26,31 +41,48 @@ Run                    What it shows
 ``latency``            Lone credits: slot read to grant within 8 cycles, and a lookup on the first
                        cycle that must see a new record's interval (record to table within 8)
 ``reset_core``         ``rst_n`` alone in mid-traffic and mid-APB, then an update and an access in
-                       the first cycle after it ends
+                       the first cycle after it ends; then a core reset with 16 destinations
+                       disabled, an enable write in the first cycle after it, no grant for any
+                       destination until its bit is written, and every held credit (256)
+                       granted within the bound of the writes that enable them (E1)
 ``reset_apb``          ``presetn`` alone during traffic and an access; an access in the first
-                       cycle after it; the bridge reset in test mode
+                       cycle after it; ``presetn`` during a write of the enables at four points
+                       of its handshake, and alone with four destinations disabled; the bridge
+                       reset in test mode
 ``mbist``              MBIST on clean macros, nine planted cell faults covering every macro
                        position, and a stuck-on write-mask bit that March C- alone passes
 ``single_credit``      Exactly one grant per credit (design review R1); first offers after reset
 ``feedback_refresh``   Records for ports 0 to 31 in every cycle after a reset and an APB write,
                        while destinations 32 to 63 show their intervals in the grant spacing (R5)
 ``late_clear``         A single-packet flow, a clear in every pipeline stage and at the edge that
-                       loads the offer (R6, S3)
+                       loads the offer (R6, S3); a disable that acts at each of edges 2 to 6 of a
+                       lone credit's pipeline, with the grant or hold that follows (E2); a
+                       backlog clear while disabled at each of the five positions of the held
+                       credit's offer period, then a new credit as from a fresh set
 ``apb_core_reset``     Core reset during APB writes and reads, and an access in the first cycle
                        after it (R7)
 ``root_fairness``      Partition 0 granted last, then partitions 1 to 5 saturate one destination;
-                       partition 0 must be granted by its eighth offer (S1)
-``random`` (2 seeds)   Random updates, feedback and APB traffic against the model
+                       partition 0 must be granted by its eighth offer (S1). The same with the
+                       destination disabled while partitions 0 to 7 hold credits, counting
+                       offers from the first one loaded at or after the enable's edge
+``random`` (2 seeds)   Random updates, feedback and APB traffic against the model. Groups of 16
+                       destinations are disabled and enabled again in mid-traffic until every
+                       bit has been cleared and set, with ``apb_pready`` in each quarter of the
+                       ``clk`` cycle. Watch pairs (local ingress 7 to destinations 0 to 7, kept
+                       out of the other traffic) must not lose or double a credit (E2)
 =====================  ===========================================================================
 
-The twelve runs take about 16 s together on the RTL.
+The twelve runs take 10 to 15 s together on the RTL (12.8 s in the top's
+sign-off run of this release).
 
 Planted faults
 --------------
 
 Each of these design faults, written as a patch that the sign-off run
 applies to a copy of the project, makes the testbench fail
-(``signoff run --only faults``, 6 of 6).
+(``signoff run --only faults``, 6 of 6 in release 1.0 and again with the
+destination enable). Release 1.1 moved the lines of two patches, which were
+refreshed with the same fault, and adds the enable reset fault of row E1.
 
 ==================================  ====================================================
 Fault                               Caught by
@@ -61,6 +93,7 @@ MBIST without the mask elements     ``mbist``
 clear at offer load drops (S3)      ``late_clear`` and five other runs
 refresh lane off (R5)               every run
 first-cycle request performed (R7)  ``reset_core``, ``apb_core_reset``
+enables reset to 1 (E1)             ``reset_core``, by the grant bars and the model
 ==================================  ====================================================
 
 Mutants
@@ -69,7 +102,12 @@ Mutants
 ``signoff`` draws mutants from the RTL and requires the testbench to catch
 26 of 30 over all modules and 14 of 20 in control logic. The last runs
 caught 28 of 30 and 19 of 20 at the top, and 30 of 30 and 20 of 20 in the
-partition. Three survivors remain at the top. By reasoning, and not by
+partition. The runs of release 1.1 with the destination enable
+(``signoff run --only design,bench,mutants,coverage`` at both levels) give
+the same counts and the same three survivors at the top. The draw at the
+top took one mutant from the new logic (the write strobe of
+``DEST_ENABLE_HI`` inverted), and the testbench caught it. Three survivors
+remain at the top. By reasoning, and not by
 proof, none of them can be seen at a port: one only re-sets an MBIST fail
 flag that is already set, and two act only while the refresh lane fills
 after a reset, where the refresh sweep rewrites every table entry before
@@ -79,11 +117,19 @@ Coverage and RTL freeze
 -----------------------
 
 ``signoff`` measures coverage of the RTL by the testbench: 100% of lines
-and 100% of branches at both levels (430 lines and 171 branches at the
-top), in the partition's second-pass run and the top's first and second
-whole runs. The RTL is frozen at commit 3a14b22, the last that changed
-``rtl/``; those runs called for no RTL change. A later RTL change needs a reason from a
-report, a review or a failing test.
+and 100% of branches at both levels. In release 1.0 that was 430 lines and
+171 branches at the top, in the partition's second-pass run and the top's
+first and second whole runs. With the destination enable it is 442 lines
+and 177 branches at the top, the new logic included, and 201 lines and 88
+branches in the partition (``signoff run --only
+design,bench,mutants,coverage`` of each level).
+
+The RTL of release 1.0 is frozen at commit 3a14b22, the last that changed
+``rtl/``; those runs called for no RTL change. A later RTL change needs a
+reason from a report, a review or a failing test. Release 1.1 changes it by
+a change request, the destination enable of the change plan: ``ecs_regs``,
+``ecs_root_arbiter`` and ``ecs_top``. The partition's RTL is unchanged, and
+its release 1.0 layout is reused as it is.
 
 Own checks
 ----------
@@ -151,3 +197,19 @@ Not tested
   scan shift is covered by its own check.
 * Scan capture through the top's 86 chains is not simulated; their shift
   is (``make scan-sim-top``).
+* The simulation has no delays and no late synchronizer resolution, so
+  every enable write acted 23 or 24 edges before the first ``clk`` edge that
+  saw ``apb_pready`` (68 writes in the two ``random`` runs). The testbench
+  asserts 18 to 26 edges, and the bounds use only the lower end.
+* The bound of P + 24 for a held credit after a setting write is not
+  approached. Every held credit was granted before P, the latest three
+  edges before it (``reset_core``, four partitions on one destination at
+  interval 127).
+* The eight-offer bound after an enable is not reached either: with seven
+  partitions ahead of it, partition 0 waited three offers at most.
+* The enable write in the first cycle after a core reset ended with
+  ``apb_pslverr`` in every run, because the bridge still saw the reset, so
+  its performed outcome is covered by the testbench's rule but not by a run.
+* The enable fault of row E1 (``tests/faults/enable_reset_to_one.patch``)
+  is a planted fault of the top's sign-off configuration, and
+  ``reset_core`` fails on it.

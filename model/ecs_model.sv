@@ -13,9 +13,17 @@ module ecs_model #(
   input  logic [7:0]   fb_occupancy,
   input  logic         fb_mark,
   input  logic         mbist_mode,
+  input  logic         pclk,
+  input  logic         presetn,
+  input  logic [11:0]  apb_paddr,
+  input  logic         apb_psel,
+  input  logic         apb_penable,
+  input  logic         apb_pwrite,
+  input  logic [31:0]  apb_pwdata,
   output logic [63:0]  ing_ready,
   output logic [63:0]  grant_valid,
-  output logic [383:0] grant_ingress
+  output logic [383:0] grant_ingress,
+  output logic         apb_pready
 );
 
   import ecs_macro_fault_pkg::*;
@@ -23,6 +31,9 @@ module ecs_model #(
   localparam int PICK_PERIOD = 8 / LOOKUP_PORTS;
   localparam int MBIST_OPERATIONS = 2560;
   localparam logic [63:0] PATTERN_A = 64'h5555_5555_5555_5555;
+  localparam logic [31:0] DESIGN_ID = 32'h0EC5_0110;
+  localparam int WORD_ENABLE_LO = 12;
+  localparam int WORD_ENABLE_HI = 13;
 
   typedef struct packed {
     logic        valid;
@@ -94,6 +105,32 @@ module ecs_model #(
   lane_t       refresh_lane [1:6];
   logic [2:0]  mbist_select;
 
+  // Register handshake, APB side
+  typedef enum logic [1:0] {
+    BRIDGE_IDLE,
+    BRIDGE_REQUEST,
+    BRIDGE_RELEASE
+  } bridge_state_t;
+
+  logic          preset_first = 1'b0;
+  logic          preset_second = 1'b0;
+  bridge_state_t bridge_state = BRIDGE_IDLE;
+  logic          bridge_request = 1'b0;
+  logic [1:0]    acknowledge_seen = 2'b11;
+  logic [1:0]    core_seen = 2'b00;
+  logic          bridge_take;
+  logic [9:0]    access_word;
+  logic          access_write;
+  logic [31:0]   access_data;
+
+  // Register handshake, core side
+  logic [1:0]    request_seen = 2'b00;
+  logic          core_running = 1'b0;
+  logic          acknowledge = 1'b0;
+  logic          core_start;
+  logic [63:0]   dest_enable = '0;
+  longint        enable_written_at = -1;
+
   // MBIST engines, all eight run in step
   logic        mbist_started;
   longint unsigned mbist_start_cycle;
@@ -115,6 +152,7 @@ module ecs_model #(
     ing_ready = '0;
     grant_valid = '0;
     grant_ingress = '0;
+    apb_pready = 1'b0;
     top_reset();
     partition_reset();
   end
@@ -127,6 +165,94 @@ module ecs_model #(
     end else begin
       reset_first <= 1'b1;
       reset_second <= reset_first;
+    end
+  end
+
+  // Synchronize the APB reset
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      preset_first <= 1'b0;
+      preset_second <= 1'b0;
+    end else begin
+      preset_first <= 1'b1;
+      preset_second <= preset_first;
+    end
+  end
+
+  // Run the APB side of the register handshake. Register writes are otherwise applied when the testbench
+  // reports the access, but the enables must land at the exact core edge, so the handshake is kept here
+  // cycle by cycle. Variables seen by the other clock are assigned only at the clock edge.
+  assign bridge_take = bridge_state == BRIDGE_IDLE && apb_psel && apb_penable && !apb_pready && !acknowledge_seen[1];
+
+  always_ff @(posedge pclk) begin
+    if (bridge_take) begin
+      access_word <= apb_paddr[11:2];
+      access_write <= apb_pwrite;
+      access_data <= apb_pwdata;
+    end
+  end
+
+  // After an APB reset the acknowledge reads as still up until the core is seen to drop it
+  always_ff @(posedge pclk) begin
+    if (!preset_second) begin
+      acknowledge_seen <= 2'b11;
+      core_seen <= 2'b00;
+      bridge_state <= BRIDGE_IDLE;
+      bridge_request <= 1'b0;
+      apb_pready <= 1'b0;
+    end else begin
+      acknowledge_seen <= {acknowledge_seen[0], acknowledge};
+      core_seen <= {core_seen[0], reset_second};
+      apb_pready <= 1'b0;
+      case (bridge_state)
+        BRIDGE_IDLE: begin
+          if (bridge_take && !core_seen[1]) begin
+            apb_pready <= 1'b1;
+          end else if (bridge_take) begin
+            bridge_request <= 1'b1;
+            bridge_state <= BRIDGE_REQUEST;
+          end
+        end
+        BRIDGE_REQUEST: begin
+          if (acknowledge_seen[1]) begin
+            apb_pready <= 1'b1;
+            bridge_request <= 1'b0;
+            bridge_state <= BRIDGE_RELEASE;
+          end
+        end
+        default: begin
+          if (!acknowledge_seen[1]) bridge_state <= BRIDGE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Run the core side; a request already up in the first cycle out of reset is refused
+  always_ff @(posedge clk) begin
+    request_seen <= {request_seen[0], bridge_request};
+  end
+
+  assign core_start = request_seen[1] && !acknowledge;
+
+  always_ff @(posedge clk) begin
+    if (!reset_second) begin
+      core_running <= 1'b0;
+      acknowledge <= 1'b0;
+      dest_enable <= '0;
+    end else begin
+      core_running <= 1'b1;
+      if (core_start) acknowledge <= 1'b1;
+      else if (!request_seen[1]) acknowledge <= 1'b0;
+      if (core_start && core_running && access_write) begin
+        if (access_word == 10'(WORD_ENABLE_LO)) begin
+          dest_enable[31:0] <= access_data;
+          enable_written_at <= longint'(cycle) + 1;
+        end
+        if (access_word == 10'(WORD_ENABLE_HI)) begin
+          dest_enable[63:32] <= access_data;
+          enable_written_at <= longint'(cycle) + 1;
+        end
+      end
     end
   end
 
@@ -449,11 +575,11 @@ module ecs_model #(
         end
       end
 
-      // Capture the candidates
+      // Capture the candidates; a disabled destination captures none
       /*verilator unroll_disable*/
       for (int d = 0; d < 64; d++) begin
         for (int p = 0; p < 8; p++) begin
-          root_valid[d][p] = offer_valid_before[p][d];
+          root_valid[d][p] = offer_valid_before[p][d] & dest_enable[d];
           root_ingress[d][p] = offer_ingress_before[p][d];
         end
       end
@@ -611,7 +737,7 @@ module ecs_model #(
     return {1'b1, mbist_fail_address[partition][mbist_select]};
   endfunction
 
-  // Perform a register write without the reset check
+  // Perform a register write without the reset check. Enable writes were applied by the handshake.
   function automatic void apb_perform_write(input logic [11:0] address, input logic [31:0] write_data);
     int word;
     word = int'(address[11:2]);
@@ -639,8 +765,10 @@ module ecs_model #(
     end
 
     case (word)
-      0: read_data = 32'h0EC5_0100;
+      0: read_data = DESIGN_ID;
       1, 3, 8, 9, 10: ;
+      WORD_ENABLE_LO: read_data = dest_enable[31:0];
+      WORD_ENABLE_HI: read_data = dest_enable[63:32];
       2: read_data = {30'd0, mbist_mode, mbist_done()};
       4: for (int p = 0; p < 4; p++) read_data[8 * p +: 8] = mbist_result(p);
       5: for (int p = 0; p < 4; p++) read_data[8 * p +: 8] = mbist_result(p + 4);
@@ -672,6 +800,11 @@ module ecs_model #(
 
   function automatic longint record_applied_cycle(input int d);
     return record_applied_at[d];
+  endfunction
+
+  // Edge at which the last performed write of an enable register took effect
+  function automatic longint enable_write_cycle();
+    return enable_written_at;
   endfunction
 
 endmodule

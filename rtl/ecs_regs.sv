@@ -3,11 +3,12 @@
 module ecs_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        mbist_mode,
   input  logic        request,
   input  logic [9:0]  address,
   input  logic        write,
-  input  logic [2:0]  write_data,
+  input  logic [31:0] write_data,
   output logic        acknowledge_n,
   output logic [31:0] read_data,
   output logic        error,
@@ -21,7 +22,8 @@ module ecs_regs (
   output logic        mbist_start,
   output logic [2:0]  mbist_select,
   input  logic [7:0]  mbist_done,
-  input  logic [63:0] mbist_result
+  input  logic [63:0] mbist_result,
+  output logic [63:0] dest_enable
 );
 
   // Word addresses
@@ -34,8 +36,10 @@ module ecs_regs (
   localparam logic [9:0] ADDRESS_OCC_FACTOR_LO = 10'h008;
   localparam logic [9:0] ADDRESS_OCC_FACTOR_HI = 10'h009;
   localparam logic [9:0] ADDRESS_MARK_FACTOR = 10'h00A;
+  localparam logic [9:0] ADDRESS_DEST_ENABLE_LO = 10'h00C;
+  localparam logic [9:0] ADDRESS_DEST_ENABLE_HI = 10'h00D;
   localparam logic [5:0] ADDRESS_BASE_PAGE = 6'h04;
-  localparam logic [31:0] DESIGN_ID = 32'h0EC5_0100;
+  localparam logic [31:0] DESIGN_ID = 32'h0EC5_0110;
 
   logic        request_seen;
   logic        running;
@@ -46,6 +50,10 @@ module ecs_regs (
   logic [31:0] register_value;
   logic [7:0]  mbist_done_held;
   logic [63:0] mbist_result_held;
+  logic        dest_enable_lo_write;
+  logic        dest_enable_hi_write;
+  logic        dest_enable_lo_clk;
+  logic        dest_enable_hi_clk;
 
   // Synchronize the request. This synchronizer has no reset, so that a request
   // held across a core reset is seen in the first cycle out of it.
@@ -86,6 +94,8 @@ module ecs_regs (
       ADDRESS_OCC_FACTOR_LO:   register_value = occ_factor[31:0];
       ADDRESS_OCC_FACTOR_HI:   register_value = occ_factor[63:32];
       ADDRESS_MARK_FACTOR:     register_value = {24'd0, mark_factor};
+      ADDRESS_DEST_ENABLE_LO:  register_value = dest_enable[31:0];
+      ADDRESS_DEST_ENABLE_HI:  register_value = dest_enable[63:32];
       default:                 mapped = base_page;
     endcase
     if (base_page) begin
@@ -143,6 +153,41 @@ module ecs_regs (
       mbist_select <= '0;
     end else if (perform & write & (address == ADDRESS_MBIST_SELECT)) begin
       mbist_select <= write_data[2:0];
+    end
+  end
+
+  // Hold the destination enables. Each word is clocked only when it is
+  // written or in the core reset, which clears it; the APB reset leaves it.
+  assign dest_enable_lo_write = perform & write & (address == ADDRESS_DEST_ENABLE_LO);
+  assign dest_enable_hi_write = perform & write & (address == ADDRESS_DEST_ENABLE_HI);
+
+  ecs_clock_gate u_dest_enable_lo_gate (
+    .clk         (clk),
+    .enable      (dest_enable_lo_write | ~rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (dest_enable_lo_clk)
+  );
+
+  ecs_clock_gate u_dest_enable_hi_gate (
+    .clk         (clk),
+    .enable      (dest_enable_hi_write | ~rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (dest_enable_hi_clk)
+  );
+
+  always_ff @(posedge dest_enable_lo_clk) begin
+    if (!rst_n) begin
+      dest_enable[31:0] <= '0;
+    end else begin
+      dest_enable[31:0] <= write_data;
+    end
+  end
+
+  always_ff @(posedge dest_enable_hi_clk) begin
+    if (!rst_n) begin
+      dest_enable[63:32] <= '0;
+    end else begin
+      dest_enable[63:32] <= write_data;
     end
   end
 

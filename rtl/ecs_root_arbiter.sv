@@ -4,6 +4,7 @@ module ecs_root_arbiter (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        enable,
   input  logic [7:0]  cand_valid,
   input  logic [23:0] cand_ingress,
   output logic        grant_valid,
@@ -27,12 +28,13 @@ module ecs_root_arbiter (
   logic             age_enable;
   logic             age_clk;
 
-  // Register candidates
+  // Register candidates. A disabled destination registers no offer, as if
+  // no partition offered, so that nothing is granted and the age matrix holds.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       offer_valid <= '0;
     end else begin
-      offer_valid <= cand_valid;
+      offer_valid <= cand_valid & {8{enable}};
     end
   end
 

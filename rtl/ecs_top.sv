@@ -77,6 +77,7 @@ module ecs_top (
   logic [2:0]        mbist_select;
   logic [7:0]        mbist_done;
   logic [63:0]       mbist_result;
+  logic [63:0]       dest_enable;
 
   // Synchronize both resets
   ecs_reset_sync u_reset_sync (
@@ -143,6 +144,7 @@ module ecs_top (
       .clk           (clk),
       .rst_n         (core_rst_n),
       .test_mode     (test_mode),
+      .enable        (dest_enable[d]),
       .cand_valid    (root_valid[d]),
       .cand_ingress  (root_ingress[d]),
       .grant_valid   (root_grant_valid[d]),
@@ -230,11 +232,12 @@ module ecs_top (
   ecs_regs u_regs (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .test_mode         (test_mode),
     .mbist_mode        (mbist_mode),
     .request           (request),
     .address           (address),
     .write             (write),
-    .write_data        (write_data[2:0]),
+    .write_data        (write_data),
     .acknowledge_n     (acknowledge_n),
     .read_data         (read_data),
     .error             (error),
@@ -248,7 +251,8 @@ module ecs_top (
     .mbist_start       (mbist_start),
     .mbist_select      (mbist_select),
     .mbist_done        (mbist_done),
-    .mbist_result      (mbist_result)
+    .mbist_result      (mbist_result),
+    .dest_enable       (dest_enable)
   );
 
 endmodule

@@ -16,8 +16,10 @@ module ecs_tb;
   localparam logic [11:0] ADDR_OCC_LO = 12'h020;
   localparam logic [11:0] ADDR_OCC_HI = 12'h024;
   localparam logic [11:0] ADDR_MARK = 12'h028;
+  localparam logic [11:0] ADDR_ENABLE_LO = 12'h030;
+  localparam logic [11:0] ADDR_ENABLE_HI = 12'h034;
   localparam logic [11:0] ADDR_BASE = 12'h100;
-  localparam logic [31:0] ID_VALUE = 32'h0EC5_0100;
+  localparam logic [31:0] ID_VALUE = 32'h0EC5_0110;
 
   // Bounds taken from the specification
   localparam longint CLEAR_WINDOW = 4;
@@ -45,6 +47,19 @@ module ecs_tb;
   localparam longint READ_TO_GRANT = 5;
   localparam longint OFFER_PERIOD = 5;
   localparam longint FAIRNESS_OFFERS = 8;
+
+  // An enable write acts at core edge W. Its acknowledge crosses two pclk flops and the bridge's answer
+  // register, so apb_pready rises 20 to 30 ns after W, and the first clk edge that sees it, P, lies 18 to 26
+  // edges after W. An offer captured at W is granted at W + 2, so no grant follows P of a clearing write.
+  // After a setting write, a partition that holds a credit offers by W + 4 and then at least every fifth
+  // edge, and wins within eight offers, so its grant leaves by W + 42, which is P + 24 at the latest.
+  localparam longint ANSWER_MIN = 18;
+  localparam longint ANSWER_MAX = 26;
+  localparam longint ENABLE_BOUND = 24;
+
+  // A destination is held disabled this long before its held credits are counted on: a lap at interval 127
+  // with the picker, lookup and insert in front of it.
+  localparam int HOLD_CYCLES = 300;
 
   // Ports of the design
   logic clk = 1'b0;
@@ -79,6 +94,7 @@ module ecs_tb;
   logic [63:0] expected_ready;
   logic [63:0] expected_grant_valid;
   logic [383:0] expected_grant_ingress;
+  logic expected_pready;
 
   ecs_top dut (
     .clk           (clk),
@@ -121,9 +137,17 @@ module ecs_tb;
     .fb_occupancy  (fb_occupancy),
     .fb_mark       (fb_mark),
     .mbist_mode    (mbist_mode),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .apb_paddr     (apb_paddr),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_pwdata    (apb_pwdata),
     .ing_ready     (expected_ready),
     .grant_valid   (expected_grant_valid),
-    .grant_ingress (expected_grant_ingress)
+    .grant_ingress (expected_grant_ingress),
+    .apb_pready    (expected_pready)
   );
 
   // Loops over the 64 ingresses or destinations take this variable as their bound, which keeps Verilator from
@@ -326,7 +350,7 @@ module ecs_tb;
       feedback_sweep_port = (feedback_sweep_port + 1) % 32;
     end else if (feedback_random_percent > 0 && $urandom_range(99) < feedback_random_percent) begin
       fb_valid = 1'b1;
-      fb_port = 6'($urandom);
+      fb_port = watch_on ? 6'(8 + $urandom_range(55)) : 6'($urandom);
       fb_occupancy = 8'($urandom);
       fb_mark = 1'($urandom);
     end else begin
@@ -406,6 +430,11 @@ module ecs_tb;
 
   // Clear the scoreboard at a core reset
   function automatic void reset_scoreboard();
+    bar_all_destinations();
+    held_g.delete();
+    held_d.delete();
+    held_deadline.delete();
+    held_total.delete();
     for (int g = 0; g < ports; g++) begin
       urgent_valid[g] = 1'b0;
       for (int d = 0; d < ports; d++) begin
@@ -431,6 +460,9 @@ module ecs_tb;
           failure($sformatf("grant for destination %0d to ingress %0d at edge %0d while the core reset was asserted", d, g,
                             grant_edge));
         end
+        assert (!grant_barred[d] || grant_edge < barred_from[d])
+          else failure($sformatf("grant for destination %0d to ingress %0d at edge %0d, with the destination disabled since edge %0d",
+                                 d, g, grant_edge, barred_from[d]));
         if (!set_seen[g][d]) begin
           failure($sformatf("grant for destination %0d to ingress %0d at edge %0d with no set accepted since reset", d, g,
                             grant_edge));
@@ -504,12 +536,248 @@ module ecs_tb;
     end
   endfunction
 
+  // --------------------------------------------------------------------
+  // Destination enables: the bounds from apb_pready
+  // --------------------------------------------------------------------
+
+  // A barred destination may not be granted from its edge on. A core reset bars every destination, the P edge
+  // of a clearing write bars its bits, and the start of a setting write lifts the bar.
+  bit [63:0] grant_barred = '1;
+  longint barred_from [64];
+  bit enable_access_open = 1'b0;
+  bit enable_access_answered = 1'b0;
+  int enable_access_word = 0;
+  logic [31:0] enable_access_data = '0;
+  bit [31:0] barred_before = '0;
+  longint barred_from_before [32];
+  longint enable_answer_edge = -1;
+  longint enable_answer_write = -1;
+  bit enable_answer_error = 1'b0;
+  int enable_answers = 0;
+  int answer_offsets [ANSWER_MAX + 1];
+  realtime pready_rise_time = 0.0;
+  int pready_phases [4];
+
+  // Pairs that hold a credit and must be granted by P + ENABLE_BOUND of the write that sets their bit. The
+  // grant usually comes before P, which the bars allow only once the setting write is on the bus.
+  int held_g [$];
+  int held_d [$];
+  longint held_deadline [$];
+  int held_total [$];
+  int held_met = 0;
+  longint held_granted_at = -1;
+  longint held_latest = -1000;
+  longint held_early_latest = -1;
+
+  initial begin
+    for (int d = 0; d < ports; d++) barred_from[d] = 0;
+    for (int k = 0; k <= ANSWER_MAX; k++) answer_offsets[k] = 0;
+    for (int k = 0; k < 4; k++) pready_phases[k] = 0;
+  end
+
+  always @(posedge apb_pready) pready_rise_time = $realtime;
+
+  function automatic void bar_all_destinations();
+    for (int d = 0; d < ports; d++) begin
+      // a write that is still open may yet set its bits
+      if (enable_access_open && enable_access_word == d / 32 && enable_access_data[d % 32]) continue;
+      if (!grant_barred[d]) begin
+        grant_barred[d] = 1'b1;
+        barred_from[d] = cycle;
+      end
+    end
+  endfunction
+
+  function automatic void expect_held_grant(input int g, input int d);
+    held_g.push_back(g);
+    held_d.push_back(d);
+    held_deadline.push_back(-1);
+    held_total.push_back(grant_total[g][d]);
+  endfunction
+
+  // Follow enable writes at the APB port, after the grants of this edge are checked
+  function automatic void observe_enable_writes();
+    bit enable_address;
+    enable_address = apb_paddr == ADDR_ENABLE_LO || apb_paddr == ADDR_ENABLE_HI;
+
+    // lift the bars of a setting write as soon as it is on the bus
+    if (!enable_access_open && apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pwrite === 1'b1 && enable_address) begin
+      enable_access_open = 1'b1;
+      enable_access_answered = 1'b0;
+      enable_access_word = apb_paddr == ADDR_ENABLE_HI ? 1 : 0;
+      enable_access_data = apb_pwdata;
+      for (int b = 0; b < 32; b++) begin
+        barred_before[b] = grant_barred[32 * enable_access_word + b];
+        barred_from_before[b] = barred_from[32 * enable_access_word + b];
+        if (enable_access_data[b]) grant_barred[32 * enable_access_word + b] = 1'b0;
+      end
+    end
+
+    if (enable_access_open && !enable_access_answered && apb_pready === 1'b1) begin
+      enable_access_answered = 1'b1;
+      enable_answer_edge = cycle;
+      enable_answer_error = apb_pslverr === 1'b1;
+      if (enable_answer_error) begin
+        for (int b = 0; b < 32; b++) begin
+          grant_barred[32 * enable_access_word + b] = barred_before[b];
+          barred_from[32 * enable_access_word + b] = barred_from_before[b];
+        end
+      end else begin
+        longint offset;
+        enable_answer_write = model.enable_write_cycle();
+        offset = cycle - enable_answer_write;
+        enable_answers++;
+        assert (offset >= ANSWER_MIN && offset <= ANSWER_MAX)
+          else failure($sformatf("enable write acted at edge %0d and apb_pready was first seen at %0d, outside %0d to %0d edges",
+                                 enable_answer_write, cycle, ANSWER_MIN, ANSWER_MAX));
+        if (offset >= 0 && offset <= ANSWER_MAX) answer_offsets[offset]++;
+        pready_phases[int'(4.0 * ($realtime - pready_rise_time) / clk_period_ns) % 4]++;
+        for (int b = 0; b < 32; b++) begin
+          int d;
+          d = 32 * enable_access_word + b;
+          if (!enable_access_data[b] && !grant_barred[d]) begin
+            grant_barred[d] = 1'b1;
+            barred_from[d] = cycle;
+          end
+        end
+        for (int k = 0; k < held_g.size(); k++) begin
+          if (held_deadline[k] < 0 && held_d[k] / 32 == enable_access_word && enable_access_data[held_d[k] % 32]) begin
+            held_deadline[k] = cycle + ENABLE_BOUND;
+          end
+        end
+
+        // held credits granted before this P count against it
+        if (held_early_latest >= 0 && held_early_latest - cycle > held_latest) held_latest = held_early_latest - cycle;
+        held_early_latest = -1;
+      end
+    end
+
+    if (enable_access_open && apb_psel !== 1'b1) enable_access_open = 1'b0;
+  endfunction
+
+  // Every held pair is granted by its deadline
+  function automatic void check_held_grants();
+    for (int k = held_g.size() - 1; k >= 0; k--) begin
+      int g;
+      int d;
+      bit done;
+      g = held_g[k];
+      d = held_d[k];
+      done = 1'b0;
+      if (grant_total[g][d] != held_total[k]) begin
+        assert (held_deadline[k] < 0 || last_grant[g][d] <= held_deadline[k])
+          else failure($sformatf("held credit of ingress %0d for destination %0d granted at %0d, deadline %0d", g, d,
+                                 last_grant[g][d], held_deadline[k]));
+        held_met++;
+        held_granted_at = last_grant[g][d];
+        if (held_deadline[k] < 0 && last_grant[g][d] > held_early_latest) held_early_latest = last_grant[g][d];
+        if (held_deadline[k] >= 0 && last_grant[g][d] - (held_deadline[k] - ENABLE_BOUND) > held_latest) begin
+          held_latest = last_grant[g][d] - (held_deadline[k] - ENABLE_BOUND);
+        end
+        done = 1'b1;
+      end else if (held_deadline[k] >= 0 && cycle - 1 > held_deadline[k]) begin
+        assert (1'b0) else failure($sformatf("held credit of ingress %0d for destination %0d not granted by edge %0d, %0d after apb_pready",
+                                             g, d, held_deadline[k], ENABLE_BOUND));
+        done = 1'b1;
+      end
+      if (done) begin
+        held_g.delete(k);
+        held_d.delete(k);
+        held_deadline.delete(k);
+        held_total.delete(k);
+      end
+    end
+  endfunction
+
+  // Slot reads of one pair, as the model records them
+  int read_watch_g = -1;
+  int read_watch_d = -1;
+  longint read_watch_edges [$];
+
+  function automatic void observe_slot_reads();
+    longint read_edge;
+    if (read_watch_g < 0) return;
+    read_edge = model.slot_read_cycle(read_watch_g, read_watch_d);
+    if (read_edge >= 0 && (read_watch_edges.size() == 0 || read_watch_edges[$] != read_edge)) begin
+      read_watch_edges.push_back(read_edge);
+    end
+  endfunction
+
+  // Watch pairs of the random run: local ingress 7 of partition p is backlogged to destinations p to p + 3
+  // (mod 8) and to nothing else, and nothing else uses destinations 0 to 7. While a pair's destination is
+  // enabled its grants must keep coming (no credit lost), and never closer than a lone credit's loop allows
+  // (no credit doubled). A delayed grant moves the next pick by up to three edges against the pick rotation,
+  // so the spacing may fall three edges short of the lone period.
+  bit watch_on = 1'b0;
+  int watch_interval = 1;
+  longint watch_owed_from [8][8];
+  longint watch_last [8][8];
+  int watch_seen [8][8];
+  int watch_lost = 0;
+  int watch_doubled = 0;
+  longint watch_grants = 0;
+
+  function automatic void watch_start();
+    for (int p = 0; p < 8; p++) begin
+      for (int d = 0; d < 8; d++) begin
+        watch_owed_from[p][d] = cycle;
+        watch_last[p][d] = -1;
+        watch_seen[p][d] = grant_total[8 * p + 7][d];
+      end
+    end
+    watch_on = 1'b1;
+  endfunction
+
+  function automatic void observe_watch_pairs();
+    longint limit;
+    if (!watch_on) return;
+    limit = lone_credit_period(watch_interval) + 60;
+    for (int p = 0; p < 8; p++) begin
+      for (int j = 0; j < 4; j++) begin
+        int d;
+        int g;
+        d = (p + j) % 8;
+        g = 8 * p + 7;
+        if (grant_total[g][d] != watch_seen[p][d]) begin
+          watch_seen[p][d] = grant_total[g][d];
+          watch_grants++;
+          if (watch_last[p][d] >= 0 && last_grant[g][d] - watch_last[p][d] < lone_credit_period(watch_interval) - 3) begin
+            watch_doubled++;
+            failure($sformatf("watch pair ingress %0d destination %0d granted at %0d, %0d edges after its last (interval %0d)",
+                              g, d, last_grant[g][d], last_grant[g][d] - watch_last[p][d], watch_interval));
+          end
+          watch_last[p][d] = last_grant[g][d];
+          watch_owed_from[p][d] = cycle;
+        end
+        if (grant_barred[d] || !backlog_seen[g][d]) watch_owed_from[p][d] = cycle;
+        if (cycle - watch_owed_from[p][d] > limit) begin
+          watch_lost++;
+          failure($sformatf("watch pair ingress %0d destination %0d enabled and backlogged, no grant for %0d edges",
+                            g, d, limit));
+          watch_owed_from[p][d] = cycle;
+        end
+      end
+    end
+  endfunction
+
+  // Compare apb_pready with the model's handshake between pclk edges
+  always @(negedge pclk) begin
+    if (compare_on && test_mode === 1'b0) begin
+      assert (apb_pready === expected_pready)
+        else failure($sformatf("apb_pready %b, the model's handshake gives %b", apb_pready, expected_pready));
+    end
+  end
+
   always @(posedge clk) begin
     cycle = cycle + 1;
     if (compare_on) begin
       compare_outputs();
       observe_grants();
       observe_updates();
+      observe_enable_writes();
+      check_held_grants();
+      observe_slot_reads();
+      observe_watch_pairs();
     end
     if (rst_n !== 1'b1) reset_scoreboard();
     reset_at_previous_edge = (rst_n !== 1'b1);
@@ -569,6 +837,7 @@ module ecs_tb;
     #(clk_period_ns * 0.2);
     rst_n = 1'b1;
     progress("resets released");
+    enable_all_destinations();
     wait_all_ready(400);
   endtask
 
@@ -659,6 +928,29 @@ module ecs_tb;
   task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
     logic error;
     apb_access(1'b0, address, 32'h0, data, error);
+  endtask
+
+  function automatic int destination_grants(input int d);
+    int total;
+    total = 0;
+    for (int g = 0; g < ports; g++) total += grant_total[g][d];
+    return total;
+  endfunction
+
+  // Write both enable registers
+  task automatic write_enables(input logic [63:0] value);
+    apb_write(ADDR_ENABLE_LO, value[31:0]);
+    apb_write(ADDR_ENABLE_HI, value[63:32]);
+  endtask
+
+  // Enable every destination, as software does after each core reset. The bridge sees the core out of reset
+  // two pclk edges after the core, so wait three before the first access.
+  task automatic enable_all_destinations();
+    logic [31:0] data;
+    repeat (3) @(posedge pclk);
+    write_enables('1);
+    apb_read(ADDR_ENABLE_HI, data);
+    check(data == 32'hFFFF_FFFF, $sformatf("DEST_ENABLE_HI reads %h after enabling every destination", data));
   endtask
 
   // An access near a reset, checked against the rules and not given to the model
@@ -779,10 +1071,11 @@ module ecs_tb;
     repeat (cycles) begin
       next_cycle();
       for (int g = 0; g < ports; g++) begin
+        if (watch_on && g % 8 == 7) continue;
         if (queue_count(g) == 0 && $urandom_range(99) < random_update_percent) begin
           int d;
           if ($urandom_range(3) != 0) d = 16 + int'($urandom_range(random_hot_destinations - 1));
-          else d = int'($urandom_range(63));
+          else d = int'($urandom_range(watch_on ? 55 : 63)) + (watch_on ? 8 : 0);
           push_update(g, d, $urandom_range(99) < random_set_percent);
         end
       end
@@ -1116,15 +1409,91 @@ module ecs_tb;
     check(completed && !error && data == 32'(select_value),
           $sformatf("MBIST_SELECT reads %0d after the reset, expected %0d from the outcomes", data, select_value));
 
-    // resynchronize the model, then traffic again
+    // resynchronize the model, enable every destination, then traffic again
     apb_write(ADDR_MBIST_SELECT, 32'h2);
     apb_read(ADDR_MBIST_SELECT, data);
+    enable_all_destinations();
     feedback_random_percent = 0;
     progress("traffic after the reset");
     write_base(4, 32'h0302_0103);
     write_base(5, 32'h0504_0201);
     wait_cycles(100);
     random_updates(400);
+    clear_all_backlogs();
+    wait_cycles(100);
+  endtask
+
+  // Core reset alone with destinations disabled (design review, row E1). Ingress g is backlogged to
+  // destinations g, g + 16, g + 32 and g + 48, so each destination has one ingress in each of four partitions.
+  task automatic core_reset_disabled();
+    logic [31:0] data;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic error;
+    bit completed;
+    bit first_performed;
+    int baseline [64];
+    int wrong;
+    int seen;
+
+    progress("destinations 8 to 15 and 40 to 47 disabled, every other destination in traffic");
+    write_enables(64'hFFFF_00FF_FFFF_00FF);
+    for (int g = 0; g < ports; g++) begin
+      for (int k = 0; k < 4; k++) push_update(g, (g + 16 * k) % 64, 1'b1);
+    end
+    wait_cycles(300);
+    for (int d = 0; d < ports; d++) baseline[d] = destination_grants(d);
+
+    progress("core reset alone in mid-traffic");
+    assert_core_reset();
+    wait_cycles(20);
+    @(negedge clk);
+    #(clk_period_ns * 0.2);
+    rst_n = 1'b1;
+
+    // write destination 0's bit in the first pclk cycle after the reset
+    apb_rule_access(1'b1, ADDR_ENABLE_LO, 32'h1, data, error, completed);
+    first_performed = completed && !error;
+    check(completed, $sformatf("write of DEST_ENABLE_LO in the first pclk cycle after the core reset ends (error %b)", error));
+    wait_all_ready(400);
+
+    // backlog every pair again; a credit at interval 127 is eligible within a lap
+    progress($sformatf("all pairs backlogged again, destination 0 %s", first_performed ? "enabled" : "still disabled"));
+    for (int d = 0; d < ports; d++) baseline[d] = destination_grants(d);
+    for (int g = 0; g < ports; g++) begin
+      for (int k = 0; k < 4; k++) push_update(g, (g + 16 * k) % 64, 1'b1);
+    end
+    wait_cycles(HOLD_CYCLES + 100);
+    wrong = 0;
+    seen = 0;
+    for (int d = 0; d < ports; d++) begin
+      if (destination_grants(d) != baseline[d]) seen++;
+      if ((destination_grants(d) != baseline[d]) != (d == 0 && first_performed)) wrong++;
+    end
+    check(wrong == 0, $sformatf("after the core reset %0d destinations granted, only destination 0 may be (%0d wrong)", seen, wrong));
+    apb_read(ADDR_ENABLE_LO, low);
+    apb_read(ADDR_ENABLE_HI, high);
+    check(low == (first_performed ? 32'h1 : 32'h0) && high == 32'h0,
+          $sformatf("DEST_ENABLE reads %h_%h after the core reset", high, low));
+
+    // every held credit is granted within the bound of the write that enables it
+    progress("enabling 32 to 63, then 0 to 31; every held credit granted by apb_pready + 24");
+    for (int d = 32; d < ports; d++) begin
+      for (int k = 0; k < 4; k++) expect_held_grant((d + 64 - 16 * k) % 64, d);
+    end
+    apb_write(ADDR_ENABLE_HI, 32'hFFFF_FFFF);
+    wait_cycles(ENABLE_BOUND + 10);
+    apb_read(ADDR_ENABLE_LO, low);
+    apb_read(ADDR_ENABLE_HI, high);
+    check(low == (first_performed ? 32'h1 : 32'h0) && high == 32'hFFFF_FFFF,
+          $sformatf("DEST_ENABLE reads %h_%h with 32 to 63 enabled", high, low));
+    for (int d = (first_performed ? 1 : 0); d < 32; d++) begin
+      for (int k = 0; k < 4; k++) expect_held_grant((d + 64 - 16 * k) % 64, d);
+    end
+    apb_write(ADDR_ENABLE_LO, 32'hFFFF_FFFF);
+    wait_cycles(ENABLE_BOUND + 10);
+    check(held_g.size() == 0 && held_met >= 252, $sformatf("%0d held credits granted within the bound, %0d still waiting",
+                                                           held_met, held_g.size()));
     clear_all_backlogs();
     wait_cycles(100);
   endtask
@@ -1136,6 +1505,7 @@ module ecs_tb;
     write_base(5, 32'h0504_0201);
     wait_cycles(100);
     for (int round = 0; round < 4; round++) core_reset_round(round);
+    core_reset_disabled();
     apb_read(ADDR_ID, data);
     check(data == ID_VALUE, $sformatf("ID reads %h", data));
   endtask
@@ -1147,6 +1517,8 @@ module ecs_tb;
     bit completed;
     longint grants_before;
     bit abandoned;
+    logic [11:0] enable_address;
+    logic [31:0] enable_value;
     start_up();
     write_base(4, 32'h0201_0302);
     write_base(5, 32'h0102_0304);
@@ -1195,13 +1567,42 @@ module ecs_tb;
           apb_read(ADDR_MBIST_SELECT, data);
           apb_read(ADDR_ID, data);
 
-          // presetn alone with no access in progress
+          // abandon a write that disables four destinations, at another point of its handshake
+          enable_address = round % 2 == 0 ? ADDR_ENABLE_LO : ADDR_ENABLE_HI;
+          enable_value = ~(32'hF << (8 * round));
+          apb_abandon_on_reset = 1'b1;
+          fork
+            apb_rule_access(1'b1, enable_address, enable_value, data, error, completed);
+            begin
+              @(posedge apb_psel);
+              #(4.0 + 10.0 * round);
+              presetn = 1'b0;
+            end
+          join
+          abandoned = !completed;
+          check(!completed || !error, $sformatf("enable write under presetn: abandoned, or ended OKAY before it (completed %b error %b)",
+                                                completed, error));
+          repeat (3) @(negedge pclk);
+          #1.3;
+          presetn = 1'b1;
+          apb_abandon_on_reset = 1'b0;
+          apb_rule_access(1'b0, enable_address, 32'h0, data, error, completed);
+          check(completed && !error && (data == enable_value || (abandoned && data == 32'hFFFF_FFFF)),
+                $sformatf("DEST_ENABLE_%s reads %h after presetn, the written %h%s", round % 2 == 0 ? "LO" : "HI", data,
+                          enable_value, abandoned ? " or the old FFFFFFFF" : ""));
+          apb_read(enable_address, data);
+
+          // presetn alone with no access in progress leaves the enables as written
+          write_enables({32'hFFFF_FFFF, enable_value});
           #23.0;
           presetn = 1'b0;
           #(31.0 + 4.0 * round);
           presetn = 1'b1;
           apb_write(ADDR_MBIST_SELECT, 32'h2);
           apb_read(ADDR_ID, data);
+          apb_read(ADDR_ENABLE_LO, data);
+          check(data == enable_value, $sformatf("DEST_ENABLE_LO reads %h after presetn alone, written %h", data, enable_value));
+          write_enables('1);
         end
       join
       check(grants_checked > grants_before,
@@ -1349,6 +1750,7 @@ module ecs_tb;
     @(negedge clk);
     #(clk_period_ns * 0.2);
     rst_n = 1'b1;
+    enable_all_destinations();
     wait_all_ready(400);
     apb_read(ADDR_STATUS, data);
     check(data[1:0] == 2'b00, $sformatf("STATUS after MBIST mode is left (%h)", data));
@@ -1371,6 +1773,7 @@ module ecs_tb;
     #(clk_period_ns * 0.2);
     rst_n = 1'b1;
     progress("resets released in MBIST mode");
+    enable_all_destinations();
     for (int g = 0; g < ports; g++) push_probe(g, g, 1'b1);
     wait_cycles(300);
     check(ing_ready === '0, $sformatf("ing_ready stays 0 in MBIST mode 300 cycles after the reset (seen %h)", ing_ready));
@@ -1542,6 +1945,7 @@ module ecs_tb;
 
     progress("core reset with feedback running, then the intervals of 32 to 63 again");
     core_reset(10);
+    enable_all_destinations();
     wait_all_ready(400);
     pair_count = 8;
     for (int k = 0; k < 8; k++) begin
@@ -1673,6 +2077,9 @@ module ecs_tb;
       end
     end
 
+    disable_at_every_edge(latency_group[0]);
+    clear_while_disabled(latency_group[1]);
+
     // clears during contention
     progress("random clears under contention");
     random_hot_destinations = 4;
@@ -1681,6 +2088,121 @@ module ecs_tb;
     random_updates(1500);
     clear_all_backlogs();
     wait_cycles(300);
+  endtask
+
+  // A disable that acts at every edge of a lone credit's pipeline, counted from its slot read. The offer
+  // captured at edge 3 decides: a write that acts at edge 3 or later lets this credit through, and one that
+  // acts at edge 2 or earlier holds it until the destination is enabled again. The write's edge moves with
+  // the pclk phase, so trials go on until edges 2 to 6 have all been hit.
+  task automatic disable_at_every_edge(input int set_to_grant);
+    int g;
+    int trial;
+    bit landed [16];
+    g = 10;
+    for (int k = 0; k < 16; k++) landed[k] = 1'b0;
+    trial = 0;
+    while (!(landed[2] && landed[3] && landed[4] && landed[5] && landed[6]) && trial < 64) begin
+      int d;
+      int total;
+      int waited;
+      int position;
+      longint write_edge;
+      longint read_edge;
+      longint expected_last;
+      d = 56 + trial % 8;
+      total = grant_total[g][d];
+      read_watch_edges.delete();
+      read_watch_g = g;
+      read_watch_d = d;
+
+      // Each trial starts a fixed time after the last access, and the write starts at the next pclk edge
+      // after the credit's first grant. Shift the credit against pclk by one more edge in every trial, and
+      // delay the write by 0, 4, 8 or 12 edges, to move the write over the whole lap.
+      wait_cycles(trial % 9);
+      push_update(g, d, 1'b1);
+      waited = 0;
+      while (grant_total[g][d] == total && waited < set_to_grant + 20) begin
+        next_cycle();
+        waited++;
+      end
+      wait_cycles(4 * ((trial / 9 + 2) % 4));
+
+      apb_write(ADDR_ENABLE_HI, ~(32'd1 << (d - 32)));
+      write_edge = enable_answer_write;
+      position = -1;
+      for (int k = 0; k < read_watch_edges.size(); k++) if (read_watch_edges[k] <= write_edge) position = k;
+      if (position < 0 || (position < 1 && write_edge - read_watch_edges[position] < 3)) begin
+        failure($sformatf("trial %0d: no slot read of ingress %0d destination %0d to judge the write at %0d by", trial, g,
+                          d, write_edge));
+        break;
+      end
+      read_edge = read_watch_edges[position];
+      expected_last = write_edge - read_edge >= 3 ? read_edge + READ_TO_GRANT : read_watch_edges[position - 1] + READ_TO_GRANT;
+      if (write_edge - read_edge < 16) landed[write_edge - read_edge] = 1'b1;
+      wait_cycles(40);
+      check(last_grant[g][d] == expected_last,
+            $sformatf("disable at edge %0d of the credit read at %0d (write at %0d): last grant at %0d, expected %0d",
+                      write_edge - read_edge, read_edge, write_edge, last_grant[g][d], expected_last));
+
+      // the held credit is granted again by the bound
+      expect_held_grant(g, d);
+      apb_write(ADDR_ENABLE_HI, 32'hFFFF_FFFF);
+      wait_cycles(ENABLE_BOUND + 5);
+      check(held_g.size() == 0, $sformatf("held credit of ingress %0d destination %0d granted after the enable", g, d));
+      read_watch_g = -1;
+      push_update(g, d, 1'b0);
+      wait_cycles(30);
+      trial++;
+    end
+    check(landed[2] && landed[3] && landed[4] && landed[5] && landed[6],
+          $sformatf("disables landed at edges 2 to 6 of an offer's pipeline in %0d trials (2:%b 3:%b 4:%b 5:%b 6:%b)", trial,
+                    landed[2], landed[3], landed[4], landed[5], landed[6]));
+  endtask
+
+  // A backlog clear while the destination is disabled drops the held credit, also when the clear meets its
+  // offer, whose result is a loss. The credit is offered every fifth edge from two edges after its slot read,
+  // and the clear is accepted at each of the five positions against that rotation.
+  task automatic clear_while_disabled(input int set_to_grant);
+    int g;
+    g = 13;
+    for (int position = 0; position < 5; position++) begin
+      int d;
+      int total;
+      int waited;
+      longint read_edge;
+      longint accept_edge;
+      d = 49 + position;
+      progress($sformatf("destination %0d disabled, ingress %0d's held credit cleared %0d edges into its offer period", d, g,
+                         position));
+      apb_write(ADDR_ENABLE_HI, ~(32'd1 << (d - 32)));
+      total = grant_total[g][d];
+      push_update(g, d, 1'b1);
+      wait_cycles(60);
+      read_edge = model.slot_read_cycle(g, d);
+      while ((cycle + 1 - read_edge - 2) % OFFER_PERIOD != position) next_cycle();
+      push_update(g, d, 1'b0);
+      wait_cycles(20);
+      apb_write(ADDR_ENABLE_HI, 32'hFFFF_FFFF);
+      wait_cycles(40);
+      check(grant_total[g][d] == total, $sformatf("no grant for the dropped credit of ingress %0d destination %0d (%0d)", g, d,
+                                                  grant_total[g][d] - total));
+
+      // the in-flight bit went with it, so a new set is granted as a fresh credit
+      next_cycle();
+      while (cycle % PICK_PERIOD != 0) next_cycle();
+      push_update(g, d, 1'b1);
+      accept_edge = cycle + 1;
+      waited = 0;
+      while (grant_total[g][d] == total && waited < 100) begin
+        next_cycle();
+        waited++;
+      end
+      check(grant_total[g][d] == total + 1 && last_grant[g][d] == accept_edge + set_to_grant,
+            $sformatf("new credit of ingress %0d destination %0d granted at %0d, expected %0d", g, d, last_grant[g][d],
+                      accept_edge + set_to_grant));
+      push_update(g, d, 1'b0);
+      wait_cycles(30);
+    end
   endtask
 
   // Core reset during APB writes and reads
@@ -1786,8 +2308,9 @@ module ecs_tb;
       apb_rule_access(1'b0, ADDR_BASE + 12'h00C, 32'h0, data, error, completed);
       check(completed && !error && data == expected_base, $sformatf("BASE_3 reads %h, expected %h", data, expected_base));
 
-      // resynchronize the model
+      // resynchronize the model and enable every destination
       apb_write(ADDR_MBIST_SELECT, 32'h0);
+      enable_all_destinations();
       write_base(3, 32'h7F7F_7F7F);
       write_base(4, 32'h0404_0404);
       write_base(5, 32'h0404_0404);
@@ -1874,30 +2397,162 @@ module ecs_tb;
     check(held_back > 0, $sformatf("partition 0 lost its first offer in %0d of 16 trials", held_back));
     clear_all_backlogs();
     wait_cycles(200);
+    fairness_after_enable(destination);
   endtask
 
-  // Random updates, feedback and APB traffic
+  // The same order after the destination was disabled: partition 0 granted last, then partitions 1 to 7
+  // and partition 0 hold credits while the destination is disabled. The age matrix holds, so all seven are
+  // ahead of partition 0 when the enable rises, and partition 0 must be granted within eight offers counted
+  // from its first offer loaded at or after the enable's edge.
+  task automatic fairness_after_enable(input int destination);
+    int worst;
+    worst = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      int g;
+      int lead;
+      int lead_grants;
+      int waited;
+      int total;
+      longint write_edge;
+      longint read_edge;
+      longint first_offer;
+      longint grant_edge;
+      longint offers;
+      g = trial;
+      lead = (g + 4) % 8;
+      progress($sformatf("trial %0d: destination %0d disabled under load from partitions 0 to 7, then enabled", trial,
+                         destination));
+
+      lead_grants = grant_total[lead][destination];
+      single_packet[lead][destination] = 1'b1;
+      push_update(lead, destination, 1'b1);
+      waited = 0;
+      while (grant_total[lead][destination] == lead_grants && waited < 100) begin
+        next_cycle();
+        waited++;
+      end
+
+      apb_write(ADDR_ENABLE_LO, ~(32'd1 << destination));
+      for (int p = 1; p < 8; p++) begin
+        for (int i = 0; i < 8; i++) push_update(8 * p + i, destination, 1'b1);
+      end
+      total = grant_total[g][destination];
+      push_update(g, destination, 1'b1);
+      wait_cycles(60 + trial);
+
+      read_edge = model.slot_read_cycle(g, destination);
+      expect_held_grant(g, destination);
+      apb_write(ADDR_ENABLE_LO, 32'hFFFF_FFFF);
+      write_edge = enable_answer_write;
+      waited = 0;
+      while (grant_total[g][destination] == total && waited < 200) begin
+        next_cycle();
+        waited++;
+      end
+      grant_edge = held_granted_at;
+      first_offer = read_edge + 2;
+      while (first_offer < write_edge) first_offer += OFFER_PERIOD;
+      offers = (grant_edge - 3 - first_offer) / OFFER_PERIOD + 1;
+      if (offers > worst) worst = int'(offers);
+      check(grant_total[g][destination] > total && read_edge < write_edge && grant_edge > first_offer
+            && (grant_edge - 3 - first_offer) % OFFER_PERIOD == 0 && offers <= FAIRNESS_OFFERS,
+            $sformatf("ingress %0d: slot read at %0d, enable at %0d, first offer after it at %0d, granted at %0d, offer %0d (bound %0d)",
+                      g, read_edge, write_edge, first_offer, grant_edge, offers, FAIRNESS_OFFERS));
+
+      push_update(g, destination, 1'b0);
+      for (int p = 1; p < 8; p++) begin
+        for (int i = 0; i < 8; i++) push_update(8 * p + i, destination, 1'b0);
+      end
+      wait_cycles(40);
+    end
+    progress($sformatf("after an enable partition 0 waited %0d offers at most", worst));
+    clear_all_backlogs();
+    wait_cycles(100);
+  endtask
+
+  // APB traffic of the random run. One group of 16 destinations (d mod 4 equal) at a time is disabled and,
+  // after HOLD_CYCLES, enabled again, each write after a random wait so that it meets pclk at another phase.
+  // The watch pairs of the group hold their credits by then and must be granted within the bound.
+  int toggle_group = 0;
+  bit [63:0] toggled = '0;
+
+  task automatic toggle_apb_traffic();
+    bit disabled;
+    longint disabled_at;
+    logic [63:0] group;
+    apb_traffic_done = 1'b0;
+    disabled = 1'b0;
+    disabled_at = 0;
+    group = '0;
+    while (apb_traffic_on || disabled) begin
+      random_apb(1);
+      wait_cycles(int'($urandom_range(12)));
+      if (!disabled && apb_traffic_on) begin
+        group = 64'h1111_1111_1111_1111 << toggle_group;
+        progress($sformatf("disabling destinations %0d, %0d, ... %0d", toggle_group, toggle_group + 4, toggle_group + 60));
+        write_enables(~group);
+        disabled = 1'b1;
+        disabled_at = cycle;
+      end else if (disabled && (cycle - disabled_at >= HOLD_CYCLES || !apb_traffic_on)) begin
+        if (cycle - disabled_at >= HOLD_CYCLES) begin
+          for (int p = 0; p < 8; p++) begin
+            for (int j = 0; j < 4; j++) begin
+              if (group[(p + j) % 8] && backlog_seen[8 * p + 7][(p + j) % 8]) expect_held_grant(8 * p + 7, (p + j) % 8);
+            end
+          end
+        end
+        progress($sformatf("enabling destinations %0d, %0d, ... %0d after %0d cycles", toggle_group, toggle_group + 4,
+                           toggle_group + 60, cycle - disabled_at));
+        write_enables('1);
+        toggled |= group;
+        disabled = 1'b0;
+        toggle_group = (toggle_group + 1) % 4;
+      end
+    end
+    apb_traffic_done = 1'b1;
+  endtask
+
+  // Random updates, feedback and APB traffic, with destinations disabled and enabled in mid-traffic
   task automatic test_random();
+    int spread;
     start_up();
+    watch_on = 1'b1;
     for (int phase = 0; phase < 4; phase++) begin
+      logic [31:0] value;
+      logic [6:0] watch_base;
+
       // change the rate settings only while no lookup can happen
       progress($sformatf("phase %0d: new rate settings", phase));
       for (int j = 0; j < 16; j++) begin
         if ($urandom_range(2) == 0) write_base(j, $urandom & 32'h0F0F_0F0F | 32'h0101_0101);
       end
-      if ($urandom_range(1) == 0) apb_write(ADDR_OCC_LO, $urandom);
+      if ($urandom_range(1) == 0) begin
+        value = $urandom;
+        apb_write(ADDR_OCC_LO, value);
+        occupancy_factor[0] = value[7:0];
+      end
       if ($urandom_range(1) == 0) apb_write(ADDR_OCC_HI, $urandom & 32'h3F3F_3F3F);
       if ($urandom_range(1) == 0) apb_write(ADDR_MARK, 32'(8 + $urandom_range(40)));
+
+      // every watch destination at one interval; no feedback reaches them, so their stored index stays 0
+      watch_base = 7'(1 + $urandom_range(7));
+      write_base(0, {4{1'b0, watch_base}});
+      write_base(1, {4{1'b0, watch_base}});
+      watch_interval = spec_interval(watch_base, occupancy_factor[0], 16, 1'b0);
       wait_cycles(80);
 
-      progress($sformatf("phase %0d: random traffic", phase));
+      progress($sformatf("phase %0d: random traffic, watch pairs at interval %0d", phase, watch_interval));
+      for (int p = 0; p < 8; p++) begin
+        for (int j = 0; j < 4; j++) push_update(8 * p + 7, (p + j) % 8, 1'b1);
+      end
+      watch_start();
       random_hot_destinations = 2 + int'($urandom_range(14));
       random_update_percent = 5 + int'($urandom_range(40));
       random_set_percent = 40 + int'($urandom_range(40));
       feedback_random_percent = int'($urandom_range(60));
       apb_traffic_on = 1'b1;
       fork
-        zone_apb_traffic();
+        toggle_apb_traffic();
         begin
           random_updates(900);
           apb_traffic_on = 1'b0;
@@ -1907,7 +2562,21 @@ module ecs_tb;
       clear_all_backlogs();
       wait_cycles(20);
     end
+    watch_on = 1'b0;
     wait_cycles(200);
+
+    spread = 0;
+    for (int k = 0; k <= ANSWER_MAX; k++) begin
+      if (answer_offsets[k] != 0) progress($sformatf("%0d enable writes acted %0d edges before apb_pready", answer_offsets[k], k));
+    end
+    for (int k = 0; k < 4; k++) if (pready_phases[k] != 0) spread++;
+    check(toggled == '1 && held_met > 0 && held_g.size() == 0,
+          $sformatf("every destination disabled and enabled in mid-traffic (%h), %0d held credits granted within the bound",
+                    toggled, held_met));
+    check(spread == 4, $sformatf("%0d enable writes, apb_pready in each quarter of the clk cycle: %0d %0d %0d %0d",
+                                 enable_answers, pready_phases[0], pready_phases[1], pready_phases[2], pready_phases[3]));
+    check(watch_lost == 0 && watch_doubled == 0 && watch_grants > 0,
+          $sformatf("watch pairs: %0d grants, %0d lost, %0d doubled", watch_grants, watch_lost, watch_doubled));
   endtask
 
   // --------------------------------------------------------------------
@@ -1942,6 +2611,13 @@ module ecs_tb;
              cycle, test_name, grants_checked, updates_accepted, feedback_records);
     $display("[%0d] %s: %0d APB accesses compared with the model, %0d checked by rule, %0d checks, %0d errors", cycle,
              test_name, apb_accesses, apb_rule_accesses, checks, errors);
+    if (held_met > 0 && held_latest < 0) begin
+      $display("[%0d] %s: %0d held credits granted after an enable, the latest %0d edges before P, bound P + %0d", cycle,
+               test_name, held_met, -held_latest, ENABLE_BOUND);
+    end else if (held_met > 0) begin
+      $display("[%0d] %s: %0d held credits granted after an enable, the latest at P + %0d, bound P + %0d", cycle, test_name,
+               held_met, held_latest, ENABLE_BOUND);
+    end
     if (compared_cycles == 0) begin
       errors++;
       $display("no cycle was compared with the model");

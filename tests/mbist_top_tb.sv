@@ -12,7 +12,7 @@ module mbist_top_tb;
   localparam logic [11:0] ADDRESS_MBIST_SELECT = 12'h00C;
   localparam logic [11:0] ADDRESS_MBIST_RESULT_LO = 12'h010;
   localparam logic [11:0] ADDRESS_MBIST_RESULT_HI = 12'h014;
-  localparam logic [31:0] DESIGN_ID = 32'h0EC5_0100;
+  localparam logic [31:0] DESIGN_ID = 32'h0EC5_0110;
   localparam int DONE_LIMIT = 10000;
   localparam int READY_LIMIT = 200;
 

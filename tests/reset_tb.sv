@@ -11,9 +11,11 @@ module reset_tb;
 
   // Reset values and the register map of the Interface document
   localparam logic [11:0] ID_ADDRESS = 12'h000;
-  localparam logic [31:0] ID_VALUE = 32'h0EC5_0100;
+  localparam logic [31:0] ID_VALUE = 32'h0EC5_0110;
   localparam logic [11:0] STATUS_ADDRESS = 12'h008;
-  localparam logic [11:0] UNLISTED_ADDRESS = 12'h030;
+  localparam logic [11:0] ENABLE_LO_ADDRESS = 12'h030;
+  localparam logic [11:0] ENABLE_HI_ADDRESS = 12'h034;
+  localparam logic [11:0] UNLISTED_ADDRESS = 12'h038;
 
   logic clk = 1'b0;
   logic pclk = 1'b0;
@@ -87,6 +89,30 @@ module reset_tb;
     end
   end
 
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    int waits;
+    @(posedge pclk);
+    apb_paddr <= address;
+    apb_pwdata <= data;
+    apb_pwrite <= 1'b1;
+    apb_psel <= 1'b1;
+    @(posedge pclk);
+    apb_penable <= 1'b1;
+    waits = 0;
+    do begin
+      @(posedge pclk);
+      waits++;
+    end while (apb_pready !== 1'b1 && waits < 200);
+    $display("reset_sim: APB write of %h to 0x%03h, pslverr %b, after %0d pclk cycles", data, address, apb_pslverr, waits);
+    if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0) begin
+      $display("reset_sim: APB write of 0x%03h expected to end without pslverr", address);
+      errors++;
+    end
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    apb_pwrite <= 1'b0;
+  endtask
+
   task automatic apb_read(input logic [11:0] address, input logic [31:0] expected, input logic expect_error, input logic check_data);
     int waits;
     @(posedge pclk);
@@ -132,6 +158,12 @@ module reset_tb;
     @(negedge clk);
     rst_n = 1'b1;
     $display("reset_sim: both resets released at cycle %0d", cycle);
+
+    // The destination enables come out of reset at 0; enable every destination
+    apb_read(ENABLE_LO_ADDRESS, 32'd0, 1'b0, 1'b1);
+    apb_read(ENABLE_HI_ADDRESS, 32'd0, 1'b0, 1'b1);
+    apb_write(ENABLE_LO_ADDRESS, 32'hFFFF_FFFF);
+    apb_write(ENABLE_HI_ADDRESS, 32'hFFFF_FFFF);
 
     // Backlog every destination at every ingress once ing_ready has risen
     wait (ing_ready === '1);
