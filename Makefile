@@ -14,6 +14,11 @@ PARTITION_JSON := designs/$(PARTITION).json
 PARTITION_SDC := constraints/$(PARTITION)_func.sdc
 rtl_files = $(if $(wildcard $(1)),$(shell $(PYTHON) -c "import json; print(' '.join(f for f in json.load(open('$(1)'))['files'] if f.startswith('rtl/')))"))
 PARTITION_RTL := $(call rtl_files,$(PARTITION_JSON))
+# Release 1.1 keeps the release 1.0 partition as it is, rebuilt from that release's commit, and starts
+# the top's ECO from the release 1.0 top
+RELEASE_1_0_DIR := build/release_1.0
+PARTITION_FINAL_DIR := $(RELEASE_1_0_DIR)/build/$(PARTITION)
+TOP_START_DIR := $(RELEASE_1_0_DIR)/build/ecs_top
 OPENROAD_COMMON := flow/common.tcl flow/settings.tcl
 
 .PHONY: synth-partition floorplan-partition place-partition ci-flow lookup-ports check-tests synth-top early-partition early-top FORCE
@@ -151,6 +156,9 @@ check-tests: $(PARTITION_DIR)/scan_stitch.odb
 	@ODB=tests/cases/no_such.odb $(OPENROAD) scripts/instance_count.tcl 2>&1 | \
 	  grep "^instance_count: FAIL tests/cases/no_such.odb does not exist" || { echo "check-tests: FAIL, accepted"; exit 1; }
 	@$(MAKE) --no-print-directory handoff-check-cases
+	@echo "check-tests: release match of a netlist that is not the recorded one"
+	@$(PYTHON) scripts/release_match.py --record tests/cases/release_match/record.tsv --build tests/cases/release_match/build \
+	  --out /dev/null | grep "^release_match: FAIL 1 of 1 views differ" || { echo "check-tests: FAIL, accepted"; exit 1; }
 	@echo "check-tests: every check rejected its bad input"
 
 # Top synthesis with the partition as a black box, for the top's early constraint check
@@ -183,8 +191,8 @@ ir-sum:
 # Each level's hand-off views held to its final netlist: the same signal pins, the same directions
 .PHONY: view-ports
 view-ports:
-	$(PYTHON) scripts/view_ports.py --netlist $(PARTITION_DIR)/final.v --module $(PARTITION) --lef $(PARTITION_DIR)/$(PARTITION).lef \
-	  $(foreach corner,SS TT FF,--lib $(PARTITION_DIR)/$(PARTITION)_$(corner).lib) --supply VDD --supply VSS
+	$(PYTHON) scripts/view_ports.py --netlist $(PARTITION_FINAL_DIR)/final.v --module $(PARTITION) --lef $(PARTITION_FINAL_DIR)/$(PARTITION).lef \
+	  $(foreach corner,SS TT FF,--lib $(PARTITION_FINAL_DIR)/$(PARTITION)_$(corner).lib) --supply VDD --supply VSS
 	$(PYTHON) scripts/view_ports.py --netlist $(TOP_DIR)/final.v --module $(TOP) --lef $(TOP_DIR)/$(TOP).lef \
 	  $(foreach corner,SS TT FF,--lib $(TOP_DIR)/$(TOP)_$(corner).lib) --supply VDD --supply VSS
 
@@ -197,18 +205,20 @@ include flow/report.mk
 include flow/handoff.mk
 include flow/mbist_top.mk
 include flow/ir_load.mk
+include flow/release.mk
 
 # Every level from a clean checkout to GDS, then sign-off and the own checks, partition first
 .PHONY: signoff
 signoff:
 	@mkdir -p build/signoff && rm -f build/signoff/own_checks.failed
-	$(MAKE) gds-partition views-partition
+	$(MAKE) release-1.0
 	-signoff run signoff/$(PARTITION).toml --out build/signoff/$(PARTITION)
-	$(MAKE) -k scan-sim-partition mbist-sim-partition reset-sim PARTITION_NETLIST=$(PARTITION_DIR)/final.v || \
-	  echo "partition simulations" >> build/signoff/own_checks.failed
+	$(MAKE) -k scan-sim-partition mbist-sim-partition reset-sim PARTITION_NETLIST=$(PARTITION_FINAL_DIR)/final.v \
+	  PARTITION_CHAINS=$(PARTITION_FINAL_DIR)/scan_chains.txt || echo "partition simulations" >> build/signoff/own_checks.failed
 	$(MAKE) gds-top views-top
 	-signoff run signoff/$(TOP).toml --out build/signoff/$(TOP)
-	$(MAKE) -k scan-sim-top PARTITION_NETLIST=$(PARTITION_DIR)/final.v || echo "scan-sim-top" >> build/signoff/own_checks.failed
+	$(MAKE) -k scan-sim-top PARTITION_NETLIST=$(PARTITION_FINAL_DIR)/final.v PARTITION_CHAINS=$(PARTITION_FINAL_DIR)/scan_chains.txt || \
+	  echo "scan-sim-top" >> build/signoff/own_checks.failed
 	$(MAKE) -k ir-sum flat-timing clock-tree view-ports || echo "ir-sum, flat-timing, clock-tree or view-ports" >> build/signoff/own_checks.failed
 	$(MAKE) -k mbist-sim-top ir-load instance-count handoff || echo "mbist-sim-top, ir-load, instance-count or handoff" >> build/signoff/own_checks.failed
 	@for level in $(PARTITION) $(TOP); do \

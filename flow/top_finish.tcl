@@ -7,7 +7,7 @@ set_thread_count $::env(NUM_CORES)
 
 read_corner_liberty {SS TT FF}
 read_partition_views {SS TT FF}
-read_db $out_dir/route_eco2.odb
+read_db $::env(IN_ODB)
 set block [ord::get_db_block]
 
 # One Verilog module cannot hold an instance and a net of the same name. The clock stage names its

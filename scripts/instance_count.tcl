@@ -18,6 +18,9 @@ set origins {
   rebuffer* "timing repair"
   split* "timing repair"
   place* "timing repair"
+  eco_* "enable ECO"
+  *.eco_enable "enable ECO"
+  spare_* "spares"
 }
 set counts [dict create]
 set classes [dict create]
@@ -55,7 +58,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 foreach class {"standard cells" macros taps fill} {
   puts [format "instance_count: %s %-16s %8d" $level $class [expr {[dict exists $classes $class] ? [dict get $classes $class] : 0}]]
 }
-foreach origin {synthesis "port buffers" "clock tree" "timing repair" repeaters "hold buffers"} {
+foreach origin {synthesis "port buffers" "clock tree" "timing repair" repeaters "hold buffers" "enable ECO" spares} {
   puts [format "instance_count: %s   %-14s %8d" $level $origin [expr {[dict exists $counts $origin] ? [dict get $counts $origin] : 0}]]
 }
 puts "instance_count: done"
