@@ -157,7 +157,7 @@ check-tests: $(PARTITION_DIR)/scan_stitch.odb
 	  grep "^instance_count: FAIL tests/cases/no_such.odb does not exist" || { echo "check-tests: FAIL, accepted"; exit 1; }
 	@$(MAKE) --no-print-directory handoff-check-cases
 	@echo "check-tests: release match of a netlist that is not the recorded one"
-	@$(PYTHON) scripts/release_match.py --record tests/cases/release_match/record.tsv --build tests/cases/release_match/build \
+	@$(PYTHON) scripts/release_match.py --record tests/cases/release_match/record.tsv --build tests/cases/release_match/views \
 	  --out /dev/null | grep "^release_match: FAIL 1 of 1 views differ" || { echo "check-tests: FAIL, accepted"; exit 1; }
 	@echo "check-tests: every check rejected its bad input"
 
