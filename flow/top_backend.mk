@@ -107,7 +107,7 @@ $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.
 gds-top: $(TOP_DIR)/final.gds
 
 TOP_LEFS := $(PARTITION_LEFS) $(TOP_LEF)
-$(TOP_DIR)/gds.inputs: $(TOP_DIR)/final.def $(PARTITION_FINAL_DIR)/final.gds flow/top_gds.py FORCE
+$(TOP_DIR)/gds.inputs: $(TOP_DIR)/final.def $(PARTITION_FINAL_DIR)/final.gds $(TOP_LEFS) flow/top_gds.py FORCE
 	$(stamp)
 $(TOP_DIR)/final.gds: $(TOP_DIR)/gds.inputs
 	@echo "flow: $(notdir $@)"
