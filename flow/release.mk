@@ -23,7 +23,8 @@ $(RELEASE_1_0_DIR)/built.txt: $(RELEASE_1_0_DIR)/release.inputs
 enable-eco-top: $(TOP_DIR)/eco_route.odb
 
 TOP_ENABLE_HOLD_MARGIN := 10
-$(TOP_DIR)/enable_eco.inputs: private STAMP_EXTRA = threads $(TOP_ROUTE_CORES) hold $(TOP_ENABLE_HOLD_MARGIN)
+TOP_ENABLE_SLEW_MARGIN := 15
+$(TOP_DIR)/enable_eco.inputs: private STAMP_EXTRA = threads $(TOP_ROUTE_CORES) hold $(TOP_ENABLE_HOLD_MARGIN) slew $(TOP_ENABLE_SLEW_MARGIN)
 $(TOP_DIR)/enable_eco.inputs: $(RELEASE_1_0_DIR)/built.txt $(PARTITION_ALL_VIEWS) $(TOP_SDC) \
   flow/top_enable_eco.tcl $(TOP_BACKEND_COMMON) FORCE
 	$(stamp)
@@ -32,7 +33,7 @@ $(TOP_DIR)/enable_eco.odb: $(TOP_DIR)/enable_eco.inputs
 	@/usr/bin/time -f "flow: $(notdir $@) took %e s" env OUT_DIR=$(TOP_DIR) NUM_CORES=$(TOP_ROUTE_CORES) \
 	  PARTITION_DIR=$(PARTITION_FINAL_DIR) IN_ODB=$(TOP_START_DIR)/final.odb IN_SPEF=$(TOP_START_DIR)/final.spef \
 	  IN_CHAINS=$(TOP_START_DIR)/scan_chains.txt OUT_ODB=$@ SDC=$(TOP_SDC) HOLD_MARGIN=$(TOP_ENABLE_HOLD_MARGIN) \
-	  SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 LAYER_ADJUSTMENTS="M2-M5 0.25 M6-M7 0.10" \
+	  SLEW_MARGIN=$(TOP_ENABLE_SLEW_MARGIN) SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 LAYER_ADJUSTMENTS="M2-M5 0.25 M6-M7 0.10" \
 	  $(OPENROAD) flow/top_enable_eco.tcl > $(TOP_DIR)/enable_eco.log 2>&1 || { tail -20 $(TOP_DIR)/enable_eco.log; exit 1; }
 	@grep "^flow\|^enable_eco:" $(TOP_DIR)/enable_eco.log || true
 

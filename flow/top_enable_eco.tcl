@@ -591,6 +591,40 @@ legalize enable_eco "new cells"
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+# Repair slew and capacitance with a margin on placement estimates, with every start cell held as it is.
+# The new logic's control nets drive up to 66 loads from one cell, and four scan runs hang 270 um from
+# their chains: unrepaired, sign-off found 503 pins over the slew limit at SS (worst 0.81 ns on a scan
+# input at the end of such a hop).
+# Any start cell that the repair resized gets its own cell back, so that it keeps its place; the repair
+# cannot be held off them with dont_touch, which stops it buffering a net that they load (RSZ-3006).
+estimate_parasitics -placement
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 10
+set restored 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_cells $name] && [lindex [dict get $start_cells $name] 0] ne [[$inst getMaster] getName]} {
+    $inst swapMaster [$db findMaster [lindex [dict get $start_cells $name] 0]]
+    incr restored
+  }
+}
+puts "enable_eco: $restored start cells resized by the repair got their own cells back"
+set repaired 0
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]] && ![dict exists $is_new [$inst getName]]} {
+    lappend new_insts $inst
+    dict set is_new [$inst getName] 1
+    incr repaired
+  }
+}
+foreach inst $locked {
+  $inst setPlacementStatus LOCKED
+}
+legalize enable_eco "repair buffers"
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "enable_eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations left after $repaired repair buffers"
+
 # Check hold on the new cells' inputs with placement estimates, and put a buffer in front of a scan or
 # data input that misses the margin. The enable flops are clocked behind their gates, so the first
 # flop of each run in a chain sees its old neighbour's shift data early.
@@ -707,6 +741,7 @@ puts $handle "cells_moved $moved"
 puts $handle "fillers_removed $fillers_removed"
 puts $handle "spare_cells $spares"
 puts $handle "repeaters $repeaters"
+puts $handle "repair_buffers $repaired"
 puts $handle "hold_buffers $padded"
 puts $handle "nets_changed [dict size $changed_nets]"
 close $handle
