@@ -372,7 +372,8 @@ set repeater_pitch [expr {70 * $dbu}]
 set repeaters 0
 
 # Gate each root arbiter's candidate register: the eight AND gates ahead of it (past any repair buffer)
-# take the reset ANDed with the enable in place of the reset
+# take the reset ANDed with the enable in place of the reset. The gate is of the x4 size, since at x2 its
+# eight loads across the root region were up to 16 ps over the slew limit at SS.
 set roots 0
 for {set dest 0} {$dest < 64} {incr dest} {
   set terms {}
@@ -415,7 +416,7 @@ for {set dest 0} {$dest < 64} {incr dest} {
     set enable [add_cell BUFx4f_ASAP7_75t_R eco_dest_enable_${dest}_repeater_$step [list $x $y] [list A $enable] Y]
     incr repeaters
   }
-  set gated [add_cell AND2x2_ASAP7_75t_R "g_root\\\[$dest\\\].eco_enable" $point \
+  set gated [add_cell AND2x4_ASAP7_75t_R "g_root\\\[$dest\\\].eco_enable" $point \
     [list A [[lindex $terms 0] getNet] B $enable] Y]
   foreach term $terms {
     reconnect $term $gated
@@ -469,16 +470,21 @@ foreach line $chain_lines {
     dict lappend chains $current $name
   }
 }
-# Take the new flops' scan enable from the leaf of the nearest scan flop at the west end. A chain's
-# anchor can be a root arbiter's flop 270 um away, whose leaf would then run back to the west end.
-set local_scan_enable ""
+# Take the new flops' scan enable from the leaf of the nearest scan flop at the west end, through a
+# buffer for each word. A chain's anchor can be a root arbiter's flop 270 um away, whose leaf would then
+# run back to the west end, and on the leaf itself the 64 new loads took its slew to 0.353 ns at SS.
+set west_scan_enable ""
 set best 1e18
 foreach inst $read_flops {
   set d [distance $registers_point [center $inst]]
   if {$d < $best} {
-    set local_scan_enable [[$inst findITerm SE] getNet]
+    set west_scan_enable [[$inst findITerm SE] getNet]
     set best $d
   }
+}
+set scan_enables {}
+foreach word {lo hi} {
+  lappend scan_enables [add_cell BUFx4f_ASAP7_75t_R eco_scan_enable_$word $registers_point [list A $west_scan_enable] Y]
 }
 
 # Fill the chains nearest the west end first, up to 500 flops each, so that as few runs as possible
@@ -533,9 +539,10 @@ foreach entry [lsort -real -index 1 $order] {
   }
   foreach flop $run {
     [$flop findITerm SI] connect $previous
-    [$flop findITerm SE] connect $local_scan_enable
+    set scan_enable [lindex $scan_enables [expr {[lsearch -exact $enable_flops $flop] / 32}]]
+    [$flop findITerm SE] connect $scan_enable
     mark $previous
-    mark $local_scan_enable
+    mark $scan_enable
     set previous [[$flop findITerm QN] getNet]
   }
   if {$next_si ne ""} {
