@@ -181,9 +181,16 @@ Programming
 -----------
 
 After reset every base interval is 127 and every factor is 1.0, so each
-destination runs at its slowest rate. A typical start-up writes the 16
-``BASE_j`` words, the occupancy factors and the mark factor, and then
-enables the ingress queue managers. Each write reaches every partition's
+destination runs at its slowest rate, and every destination is disabled. A
+typical start-up writes the 16 ``BASE_j`` words, the occupancy factors and
+the mark factor, writes ``DEST_ENABLE_LO`` (0x030) and ``DEST_ENABLE_HI``
+(0x034) with a 1 for every egress port whose link is up, and then enables
+the ingress queue managers. Write the enables again after every core reset,
+including the one that ends a memory test, since ``rst_n`` clears them and
+``presetn`` does not. Clear a port's bit when its link goes down and set it
+when the link returns; no grant of that destination follows ``apb_pready``
+of the clearing write, and the Interface document gives the bound after a
+setting write. Each write reaches every partition's
 interval table within 71 ``clk`` cycles of ``apb_pready``. An access to an
 unlisted address ends with ``apb_pslverr``.
 
@@ -216,12 +223,14 @@ Scan
 Scan is full scan with 86 chains of at most 500 flops, one ``scan_in`` and
 ``scan_out`` bit per chain. Chains 0 to 71 run through the partitions (nine
 each), 72 to 84 through the top's ``clk`` domain and 85 through its ``pclk``
-domain. Every scan cell is ASAP7's SDFH, whose output is inverted, so a
+domain. In release 1.1 the 64 enable flops sit in chains 72 to 78, which
+hold 500, 500, 500, 500, 500, 500 and 495 flops; the other top chains keep
+their 490 or 491. Every scan cell is ASAP7's SDFH, whose output is inverted, so a
 chain may invert the shifted data.
 
 1. Set ``test_mode`` to 1, which also enables every clock gate.
 2. Set ``scan_en`` to 1 and shift at 100 MHz on ``clk`` and ``pclk``; the
-   longest chain has 491 flops.
+   longest chain has 500 flops.
 3. Set ``scan_en`` to 0 for the capture cycle.
 
 ``make scan-sim-top`` shifts patterns through all 86 chains of both levels'
@@ -230,7 +239,8 @@ final netlists.
 Size
 ----
 
-The top's synthesis counts 23,208 cells against the 16,000 estimated. A
+The top's synthesis counts 23,326 cells in release 1.1 (23,208 in release
+1.0) against the 16,000 estimated. A
 synthesis of the top with its hierarchy kept (``make synth-units-top``)
 counts 24,896, since it cannot optimize across units, and gives the share
 of each unit:
@@ -270,8 +280,32 @@ buffers (1,291), clock tree buffers (700), repeaters and timing repair on
 the spine's long wires (4,477) and hold buffers (4,887). The origin is read
 from the prefix that each stage gives the names of the cells that it
 inserts. The design's
-310,044 standard cells stand against the estimate of about 232,000
+311,016 standard cells in release 1.1 (34,928 at the top, 972 of them
+added by the ECO) stand against the estimate of about 232,000
 (8 x 27,000 + 16,000).
+
+Release 1.1
+-----------
+
+Release 1.1 changes only the top. The partition's views are the release
+1.0 files, rebuilt from commit ec513c1 and equal to its record by checksum
+(``make release-1.0``), so a chip team that holds them need not take them
+again. The top's views are all new:
+
+- ``ID`` reads 0x0EC5_0110, and the two enable registers are added at
+  0x030 and 0x034. Every destination is disabled after a core reset, so
+  software that does not write the enables gets no grant at all.
+- The top's netlist, DEF, database, GDS and SPEF hold the ECO: 64 enable
+  flops, their two clock gates and decode, a gate at each root arbiter,
+  223 repeaters on the enables and 342 spare cells in 18 groups along the
+  spine's centre line (inverters, buffers, NAND, NOR, AND, OR, AOI, OAI,
+  AO22, XOR and a scan flop, inputs tied low), which a later metal-only
+  change can use. The partition has no spare cells.
+- Ports, pins, pin order, the outline and the place of every release 1.0
+  cell are unchanged, which sign-off's frozen check holds. Every signal
+  wire of the top was laid again, so its timing views and SPEF differ
+  throughout.
+- The scan chains 72 to 78 are longer, as above.
 
 Known weaknesses
 ----------------

@@ -38,6 +38,10 @@ partition, via pads trimmed  sign-off         +68     0      +9.0     0         
 top, hand-off pass           sign-off         +82.8   0      +8.8     0         0      5,415
 partition, clean run         sign-off         +68     0      +9.0     0         0      -
 top, clean run               sign-off         +82.8   0      +8.8     0         0      5,415
+release 1.0 rebuilt          views            -       -      -        -         -      -
+top, enable ECO second run   sign-off         passed  0      passed   0         0      -
+partition, release 1.1       sign-off         +68     0      +9.0     0         0      -
+top, enable ECO third run    sign-off         +56.2   0      +2.0     0         0      5,543
 ===========================  ===============  ======  =====  =======  ========  =====  =========
 
 Cell area is the synthesized cell area without macros; on the top's
@@ -78,3 +82,8 @@ Records
 * Clean sign-off run of release 1.0: one ``make signoff`` from a fresh
   clone with the corrected limits, both levels at SIGNOFF PASS, each
   stage's time, the own scripts and the figures against the hand-off pass.
+* Release 1.1 ECO: release 1.0 rebuilt from its commit and held to its
+  record, the enable ECO's trials and its three runs on the release top,
+  the route of the changed nets alone stopping with DRT-1231, and the
+  sign-off of both levels (top: slew on 4 pins and clock slew on one pin
+  missed).
