@@ -184,6 +184,7 @@ Whatever failed or went unchecked
   ("frozen.start is the final layout itself"); it now starts from the
   release's DEF.
 - The number of pins that stop a changed-nets-only route is unknown.
-- Flat timing in the shift and MBIST modes, the clock tree report, the drop
-  at 1.25 times the power and the hand-off of release 1.1 were not run to
-  the end before this record was written.
+- Flat timing in the shift and MBIST modes and the clock tree report of
+  release 1.1 were not run to the end before this record was written. The
+  drop at 1.25 times the power (summed 1.823% VDD, 2.058% VSS) and the
+  hand-off with its manifest passed.

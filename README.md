@@ -173,7 +173,9 @@ that run. Timing passed in every mode at every corner. Own checks on the
 release 1.1 build: scan shift through all 86 chains (longest 500) PASS,
 MBIST on the partition's netlist and through the top's APB PASS, the
 four-state reset run PASS, flat timing in func at SS and FF PASS (the
-other modes not run yet), the summed drop PASS, the view pin check PASS.
+other modes not run yet), the summed drop PASS, the view pin check PASS,
+the drop at 1.25 times the power PASS (summed 1.823% VDD and 2.058% VSS
+against 3%), and the hand-off folder with its checked manifest.
 
 | Item | Release 1.0 | Release 1.1 |
 | --- | --- | --- |
@@ -207,8 +209,7 @@ inputs tied, for a later metal-only change; the partition has none.
 
 Open for release 1.1: the two slew misses above (pending); a whole top
 sign-off run that reads the pending rows; flat timing in the shift and
-MBIST modes, the clock tree report, the drop at 1.25 times the power and
-the hand-off views on the release 1.1 build; `signoff run --release`; and
+MBIST modes and the clock tree report on the release 1.1 build; `signoff run --release`; and
 the clean `make signoff` of the release commit from a fresh clone, with
 its record. Routing the changed nets alone is not solved.
 
