@@ -207,20 +207,30 @@ include flow/mbist_top.mk
 include flow/ir_load.mk
 include flow/release.mk
 
-# Every level from a clean checkout to GDS, then sign-off and the own checks, partition first
+# Every level from a clean checkout to GDS, then sign-off and the own checks. Release 1.0's partition is
+# built first; its sign-off and simulations then run beside the rest of release 1.0 and the top's ECO, the
+# top's simulations beside the top's sign-off, and the checks that read the sign-off reports side by side.
+# The partition's own make runs with the release stamps held (-o), so that two makes never write them.
+SIGNOFF_CORES := 6
+PARTITION_CHECK_VARS := PARTITION_NETLIST=$(PARTITION_FINAL_DIR)/final.v PARTITION_CHAINS=$(PARTITION_FINAL_DIR)/scan_chains.txt
 .PHONY: signoff
 signoff:
 	@mkdir -p build/signoff && rm -f build/signoff/own_checks.failed
-	$(MAKE) release-1.0
-	-signoff run signoff/$(PARTITION).toml --out build/signoff/$(PARTITION)
-	$(MAKE) -k scan-sim-partition mbist-sim-partition reset-sim PARTITION_NETLIST=$(PARTITION_FINAL_DIR)/final.v \
-	  PARTITION_CHAINS=$(PARTITION_FINAL_DIR)/scan_chains.txt || echo "partition simulations" >> build/signoff/own_checks.failed
-	$(MAKE) gds-top views-top
-	-signoff run signoff/$(TOP).toml --out build/signoff/$(TOP)
-	$(MAKE) -k scan-sim-top PARTITION_NETLIST=$(PARTITION_FINAL_DIR)/final.v PARTITION_CHAINS=$(PARTITION_FINAL_DIR)/scan_chains.txt || \
-	  echo "scan-sim-top" >> build/signoff/own_checks.failed
-	$(MAKE) -k ir-sum flat-timing clock-tree view-ports || echo "ir-sum, flat-timing, clock-tree or view-ports" >> build/signoff/own_checks.failed
-	$(MAKE) -k mbist-sim-top ir-load instance-count handoff || echo "mbist-sim-top, ir-load, instance-count or handoff" >> build/signoff/own_checks.failed
+	$(MAKE) release-1.0-partition
+	@echo "signoff: the partition's sign-off and simulations run beside the top's build, log in build/signoff/partition_stage.log"
+	@{ signoff run -j $(SIGNOFF_CORES) signoff/$(PARTITION).toml --out build/signoff/$(PARTITION); \
+	  $(MAKE) -k -o $(RELEASE_1_0_DIR)/partition.txt scan-sim-partition mbist-sim-partition reset-sim $(PARTITION_CHECK_VARS) || \
+	  echo "partition simulations" >> build/signoff/own_checks.failed; } > build/signoff/partition_stage.log 2>&1 & \
+	$(MAKE) release-1.0 && $(MAKE) gds-top views-top; status=$$?; wait; \
+	grep "SIGNOFF\|^make.*Error\|PASS\|FAIL" build/signoff/partition_stage.log; exit $$status
+	@echo "signoff: the top's simulations run beside its sign-off, log in build/signoff/top_simulations.log"
+	@{ $(MAKE) -k scan-sim-top mbist-sim-top view-ports instance-count $(PARTITION_CHECK_VARS) || \
+	  echo "scan-sim-top, mbist-sim-top, view-ports or instance-count" >> build/signoff/own_checks.failed; } \
+	  > build/signoff/top_simulations.log 2>&1 & \
+	signoff run -j $(SIGNOFF_CORES) signoff/$(TOP).toml --out build/signoff/$(TOP); wait; \
+	grep "PASS\|FAIL\|^make.*Error" build/signoff/top_simulations.log; true
+	$(MAKE) -k -j 4 ir-sum flat-timing clock-tree ir-load handoff || \
+	  echo "ir-sum, flat-timing, clock-tree, ir-load or handoff" >> build/signoff/own_checks.failed
 	@for level in $(PARTITION) $(TOP); do \
 	  grep -q '"verdict": "PASS"' build/signoff/$$level/report.json || { echo "signoff: $$level is not signed off"; exit 1; }; done
 	@if [ -s build/signoff/own_checks.failed ]; then echo "signoff: own checks failed:"; cat build/signoff/own_checks.failed; exit 1; fi

@@ -3,17 +3,21 @@
 RELEASE_1_0_COMMIT := ec513c19b97f9650184908d934e40577e41e7752
 RELEASE_1_0_RECORD := runs/release_1.0_views.tsv
 
-.PHONY: release-1.0 enable-eco-top
+.PHONY: release-1.0 release-1.0-partition enable-eco-top
 
-# Unpack the commit's files, build both levels to their views with the commit's own make, and hold
-# the netlists and DEFs to the release record
+# Unpack the commit's files, build both levels to their views with the commit's own make, partition
+# first, and hold the netlists and DEFs to the release record
 release-1.0: $(RELEASE_1_0_DIR)/built.txt
+release-1.0-partition: $(RELEASE_1_0_DIR)/partition.txt
 
 $(RELEASE_1_0_DIR)/release.inputs: private STAMP_EXTRA = commit $(RELEASE_1_0_COMMIT)
 $(RELEASE_1_0_DIR)/release.inputs: $(RELEASE_1_0_RECORD) scripts/release_match.py FORCE
 	$(stamp)
-$(RELEASE_1_0_DIR)/built.txt: $(RELEASE_1_0_DIR)/release.inputs
+$(RELEASE_1_0_DIR)/partition.txt: $(RELEASE_1_0_DIR)/release.inputs
 	@test -f $(RELEASE_1_0_DIR)/Makefile || git archive $(RELEASE_1_0_COMMIT) | tar -x -C $(RELEASE_1_0_DIR)
+	$(MAKE) -C $(RELEASE_1_0_DIR) gds-partition views-partition
+	@echo "partition of $(RELEASE_1_0_COMMIT) built" > $@
+$(RELEASE_1_0_DIR)/built.txt: $(RELEASE_1_0_DIR)/partition.txt
 	$(MAKE) -C $(RELEASE_1_0_DIR) gds-partition views-partition gds-top views-top
 	$(PYTHON) scripts/release_match.py --record $(RELEASE_1_0_RECORD) --build $(RELEASE_1_0_DIR)/build --out $@
 
@@ -23,8 +27,11 @@ $(RELEASE_1_0_DIR)/built.txt: $(RELEASE_1_0_DIR)/release.inputs
 enable-eco-top: $(TOP_DIR)/eco_route.odb
 
 TOP_ENABLE_HOLD_MARGIN := 10
-TOP_ENABLE_SLEW_MARGIN := 15
-$(TOP_DIR)/enable_eco.inputs: private STAMP_EXTRA = threads $(TOP_ROUTE_CORES) hold $(TOP_ENABLE_HOLD_MARGIN) slew $(TOP_ENABLE_SLEW_MARGIN)
+TOP_ENABLE_SLEW_MARGIN := 20
+TOP_ENABLE_SPLIT_SLEW := 0.29
+TOP_ENABLE_START_HOLD_MARGIN := 10
+$(TOP_DIR)/enable_eco.inputs: private STAMP_EXTRA = threads $(TOP_ROUTE_CORES) hold $(TOP_ENABLE_HOLD_MARGIN) slew $(TOP_ENABLE_SLEW_MARGIN) \
+  split $(TOP_ENABLE_SPLIT_SLEW) start_hold $(TOP_ENABLE_START_HOLD_MARGIN)
 $(TOP_DIR)/enable_eco.inputs: $(RELEASE_1_0_DIR)/built.txt $(PARTITION_ALL_VIEWS) $(TOP_SDC) \
   flow/top_enable_eco.tcl $(TOP_BACKEND_COMMON) FORCE
 	$(stamp)
@@ -33,7 +40,7 @@ $(TOP_DIR)/enable_eco.odb: $(TOP_DIR)/enable_eco.inputs
 	@/usr/bin/time -f "flow: $(notdir $@) took %e s" env OUT_DIR=$(TOP_DIR) NUM_CORES=$(TOP_ROUTE_CORES) \
 	  PARTITION_DIR=$(PARTITION_FINAL_DIR) IN_ODB=$(TOP_START_DIR)/final.odb IN_SPEF=$(TOP_START_DIR)/final.spef \
 	  IN_CHAINS=$(TOP_START_DIR)/scan_chains.txt OUT_ODB=$@ SDC=$(TOP_SDC) HOLD_MARGIN=$(TOP_ENABLE_HOLD_MARGIN) \
-	  SLEW_MARGIN=$(TOP_ENABLE_SLEW_MARGIN) SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 LAYER_ADJUSTMENTS="M2-M5 0.25 M6-M7 0.10" \
+	  SLEW_MARGIN=$(TOP_ENABLE_SLEW_MARGIN) SPLIT_SLEW=$(TOP_ENABLE_SPLIT_SLEW) START_HOLD_MARGIN=$(TOP_ENABLE_START_HOLD_MARGIN) SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 LAYER_ADJUSTMENTS="M2-M5 0.25 M6-M7 0.10" \
 	  $(OPENROAD) flow/top_enable_eco.tcl > $(TOP_DIR)/enable_eco.log 2>&1 || { tail -20 $(TOP_DIR)/enable_eco.log; exit 1; }
 	@grep "^flow\|^enable_eco:" $(TOP_DIR)/enable_eco.log || true
 
@@ -63,5 +70,5 @@ $(TOP_DIR)/eco_route.odb: $(TOP_DIR)/eco_route.inputs
 	@grep "^flow\|^eco_route:" $(TOP_DIR)/eco_route.log || true
 
 # Every file of the release 1.0 build comes from its own make, run by release-1.0
-$(PARTITION_FINAL_DIR)/%: $(RELEASE_1_0_DIR)/built.txt ;
+$(PARTITION_FINAL_DIR)/%: $(RELEASE_1_0_DIR)/partition.txt ;
 $(TOP_START_DIR)/%: $(RELEASE_1_0_DIR)/built.txt ;

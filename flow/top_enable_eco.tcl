@@ -216,6 +216,118 @@ proc reconnect {iterm net} {
   mark $net
 }
 
+# Start nets near the slew limit, read on the release's own extraction. The ECO lays every signal net
+# again, and the new wires differ from the release's by a few percent: the test mode net to 33 root
+# arbiters' clock gates went from 0.318 ns to 0.3255 ns at SS (limit 0.32), and a root flop's scan
+# output from 0.296 to 0.303 ns. Each net whose worst load is over SPLIT_SLEW gets its loads in groups of
+# up to eight, split by halves along the longer side, each group behind a buffer at its centre, or,
+# for a single group, halfway between the driver and the group.
+proc load_groups {iterms} {
+  if {[llength $iterms] <= 8} {
+    return [list $iterms]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [center [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed {}
+  foreach iterm $iterms {
+    lappend keyed [list [lindex [center [$iterm getInst]] $axis] $iterm]
+  }
+  set sorted {}
+  foreach entry [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $entry 1]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]]] [load_groups [lrange $sorted $half end]]]
+}
+
+set split_slew [expr {$::env(SPLIT_SLEW) * 1000.0}]
+set split_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set worst 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set slew [get_property [get_pins [string map {\\ {}} [$iterm getName]]] slew_max]
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  if {$worst > $split_slew} {
+    lappend split_nets $net $worst
+  }
+}
+set split_count 0
+foreach {net worst} $split_nets {
+  set driver [$net getFirstOutput]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set groups [load_groups $loads]
+  foreach group $groups {
+    set xs 0
+    set ys 0
+    set pins {}
+    foreach iterm $group {
+      lassign [center [$iterm getInst]] x y
+      incr xs $x
+      incr ys $y
+      lappend pins [get_pins [string map {\\ {}} [$iterm getName]]]
+    }
+    set x [expr {$xs / [llength $group]}]
+    set y [expr {$ys / [llength $group]}]
+    if {[llength $groups] == 1} {
+      lassign [center [$driver getInst]] dx dy
+      set x [expr {($x + $dx) / 2}]
+      set y [expr {($y + $dy) / 2}]
+    }
+    incr split_count
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $pins \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco_split_$split_count -net_name eco_split_net_$split_count
+    lappend new_insts [[[[lindex $group 0] getNet] getFirstOutput] getInst]
+  }
+  puts [format "enable_eco: %s at %.1f ps of slew, %d loads in %d groups behind buffers" [$net getName] $worst \
+    [llength $loads] [llength $groups]]
+}
+puts "enable_eco: [expr {[llength $split_nets] / 2}] start nets over [format %.0f $split_slew] ps split with $split_count buffers"
+
+# Start scan inputs near the hold limit, read on the release's own extraction: a rerouted scan hop
+# lost 6.8 ps of hold at FF (+8.8 ps in release 1.0, +2.0 ps with every signal net laid again). Each
+# scan input under START_HOLD_MARGIN gets a buffer in front; shift paths have setup to spare.
+set start_hold_margin $::env(START_HOLD_MARGIN)
+set start_padded {}
+set start_hold_pins {}
+foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+  -slack_max $start_hold_margin] {
+  set pin [get_property $path endpoint]
+  if {[string match */SI [get_full_name $pin]]} {
+    lappend start_hold_pins $pin [get_property $path slack]
+  }
+}
+foreach {pin slack} $start_hold_pins {
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  set count [expr {[llength $start_padded] + 1}]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name eco_start_hold_$count -net_name eco_start_hold_net_$count
+  lappend start_padded [[[$iterm getNet] getFirstOutput] getInst]
+  lappend new_insts [lindex $start_padded end]
+  puts [format "enable_eco: %s at %.1f ps of hold, a buffer in front" [get_full_name $pin] $slack]
+}
+puts "enable_eco: [llength $start_padded] start scan inputs under $start_hold_margin ps of hold given a buffer"
+
 # Place the register logic among the read data flops at the west end
 set read_flops {}
 for {set bit 0} {$bit < 32} {incr bit} {
@@ -314,10 +426,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Each gate is of the x5 size: at x4, the 32 flops of a word met 60.08 ps of clock slew at TT against 60.
 set gated_clock [dict create]
 foreach word {lo hi} {
   set load [add_cell OR2x2_ASAP7_75t_R eco_dest_enable_${word}_load $p [list A [set write_$word] B $reset_n] Y]
-  set gate [add_cell ICGx4_ASAP7_75t_L u_regs.u_dest_enable_${word}_gate.u_icg $p \
+  set gate [add_cell ICGx5_ASAP7_75t_L u_regs.u_dest_enable_${word}_gate.u_icg $p \
     [list CLK $trunk ENA $load SE $test_mode]]
   set net [odb::dbNet_create $block u_regs.dest_enable_${word}_clk]
   $net setSigType CLOCK
