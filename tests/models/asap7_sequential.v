@@ -54,6 +54,7 @@
   `ECS_CLOCK_GATE(ICGx2_ASAP7_75t_``suffix) \
   `ECS_CLOCK_GATE(ICGx3_ASAP7_75t_``suffix) \
   `ECS_CLOCK_GATE(ICGx4_ASAP7_75t_``suffix) \
+  `ECS_CLOCK_GATE(ICGx5_ASAP7_75t_``suffix) \
   `ECS_LATCH_LOW(DLLx1_ASAP7_75t_``suffix) \
   `ECS_LATCH_LOW(DLLx2_ASAP7_75t_``suffix) \
   `ECS_LATCH_LOW(DLLx3_ASAP7_75t_``suffix) \
