@@ -73,10 +73,8 @@ $(TOP_DIR)/eco_route.odb: $(TOP_DIR)/eco_route.inputs
 $(PARTITION_FINAL_DIR)/%: $(RELEASE_1_0_DIR)/partition.txt ;
 $(TOP_START_DIR)/%: $(RELEASE_1_0_DIR)/built.txt ;
 
-# The top's picture after the destination enable ECO, with its new cells highlighted: the register
-# logic, flops, repeaters, root gates, splits and buffers (eco_*, u_regs.*dest_enable*) and the spares
+# The top's picture after the destination enable ECO
 $(TOP_DIR)/eco_route.png: $(TOP_DIR)/eco_route.odb flow/top_picture.tcl
 	@QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-root env OUT_DIR=$(TOP_DIR) STAGE=eco_route \
-	  HIGHLIGHT='eco_.* .*eco_enable u_regs\.u?_?dest_enable.* spare_.* eco_split.* eco_hold.* eco_start_hold.*' \
 	  $(OPENROAD) flow/top_picture.tcl > $(TOP_DIR)/picture_eco.log 2>&1 || { tail -20 $(TOP_DIR)/picture_eco.log; exit 1; }
 	@echo "flow: picture in $@"

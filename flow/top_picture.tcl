@@ -2,13 +2,6 @@
 
 read_db $::env(OUT_DIR)/$::env(STAGE).odb
 
-# Highlight the instances whose names match HIGHLIGHT's patterns (regular expressions), if given
-if {[info exists ::env(HIGHLIGHT)]} {
-  foreach pattern $::env(HIGHLIGHT) {
-    select -type Inst -name $pattern -highlight 0
-  }
-}
-
 # Hide the supply straps so that partitions, regions, cells and pins show
 save_image -width 2400 \
   -display_option {Nets/Power false} \
