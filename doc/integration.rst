@@ -114,23 +114,26 @@ register of the design except the reset synchronizers has a synchronous
 reset.
 
 The clock insertion from the ``clk`` port, from both levels' sign-off
-netlists and parasitics linked flat (``make clock-tree`` in the clean
-sign-off run of release 1.0):
+netlists and parasitics linked flat (``make clock-tree``; release 1.0 from
+its clean sign-off run, release 1.1 from the ECO's fourth run):
 
-=========================================  ==================  ==================
-Registers                                  SS, late (ps)       FF, early (ps)
-=========================================  ==================  ==================
-Top's ``clk`` registers (6,375)            547.5 to 615.4      296.1 to 337.1
-Partitions' ``clk`` pins (8)               359.4 to 372.0      201.4 to 209.4
-Partitions' registers (29,496)             562.2 to 639.4      305.7 to 354.4
-Both levels, mean                          593.9               325.1
-Top's ``pclk`` registers (87)              72.3 to 74.2        35.8 to 37.2
-=========================================  ==================  ==================
+=========================================  ==================  ==================  ==================  ==================
+Registers                                  1.0 SS, late (ps)   1.0 FF, early (ps)  1.1 SS, late (ps)   1.1 FF, early (ps)
+=========================================  ==================  ==================  ==================  ==================
+Top's ``clk`` registers (6,375; 6,439)     547.5 to 615.4      296.1 to 337.1      567.9 to 644.5      309.8 to 356.9
+Partitions' ``clk`` pins (8)               359.4 to 372.0      201.4 to 209.4      379.7 to 398.1      214.1 to 227.0
+Partitions' registers (29,496)             562.2 to 639.4      305.7 to 354.4      582.6 to 665.5      318.4 to 372.0
+Both levels, mean                          593.9               325.1               617.1               340.5
+Top's ``pclk`` registers (87)              72.3 to 74.2        35.8 to 37.2        72.8 to 74.8        36.0 to 37.6
+=========================================  ==================  ==================  ==================  ==================
 
-The feedback and grant port registers lie within 5.9 ps of their common
-mean at SS (571.6 ps), and within 3.4 ps at FF. The chip's clock tree must
+In release 1.0 the feedback and grant port registers lie within 5.9 ps of
+their common mean at SS (571.6 ps), and within 3.4 ps at FF; in release
+1.1 within 9.8 ps at SS (597.1 ps) and 7.0 ps at FF. Release 1.1's
+insertion is about 23 ps longer at SS, because the clock trunk's
+capacitance rose when the ECO laid every signal net again beside it. The chip's clock tree must
 deliver ``clk`` with this insertion taken into account, or the inputs must
-be held for as long: the timing views' input hold times are long (354 ps
+be held for as long: the timing views' input hold times are long (release 1.0: 354 ps
 on ``fb_valid`` at SS) because the views' clock starts at the ``clk``
 port.
 
@@ -280,7 +283,7 @@ buffers (1,291), clock tree buffers (700), repeaters and timing repair on
 the spine's long wires (4,477) and hold buffers (4,887). The origin is read
 from the prefix that each stage gives the names of the cells that it
 inserts. The design's
-311,016 standard cells in release 1.1 (34,928 at the top, 972 of them
+311,038 standard cells in release 1.1 (34,950 at the top, 994 of them
 added by the ECO) stand against the estimate of about 232,000
 (8 x 27,000 + 16,000).
 
@@ -304,7 +307,11 @@ again. The top's views are all new:
 - Ports, pins, pin order, the outline and the place of every release 1.0
   cell are unchanged, which sign-off's frozen check holds. Every signal
   wire of the top was laid again, so its timing views and SPEF differ
-  throughout.
+  throughout, and the ``clk`` insertion is longer (table above).
+- Besides the enable logic, the ECO put 7 buffers on the two release 1.0
+  nets nearest the slew limit (the ``test_mode`` net to the root clock
+  gates and one root flop's scan output) and one hold buffer on a root
+  flop's scan input.
 - The scan chains 72 to 78 are longer, as above.
 
 Known weaknesses

@@ -5,8 +5,9 @@ Release 1.1 adds ``DEST_ENABLE_LO`` and ``DEST_ENABLE_HI`` to the top as an
 ECO of the release 1.0 top's routed database. These runs were made in one
 build folder on 2026-12-23 and 24: the rebuild of release 1.0, four trials
 of the ECO on the release top's detailed route (before its two timing
-rounds), one probe on the routed partition, and the ECO run on the release
-top's final database that the sign-off runs judged.
+rounds), one probe on the routed partition, and four ECO runs on the
+release top's final database, the last of which the sign-off runs of
+release 1.1 judged (2026-12-24).
 
 Release 1.0 rebuilt
 -------------------
@@ -173,6 +174,120 @@ pin hangs on the ``DEST_ENABLE_HI`` clock gate, which drives its 32 flops
 with no clock buffer. Both stand in ``signoff/pending``; the pending file
 was written after the run, so the run reads FAIL and not OPEN.
 
+The fourth run
+--------------
+
+Both misses of the third run were read on its own extraction with the
+flow's STA (the figures equal sign-off's to 0.01 ps):
+
+- The ``test_mode`` net ``net11570`` runs from one BUFx16f to 33 root
+  clock gates and two buffers across a 70 by 35 um area, on 238 um of wire,
+  most of it on M2 and M3 (36 and 124 um). Its driver's output slew is
+  47.8 ps and its far loads see 325.5 ps: the wire's resistance, not the
+  driver, sets the slew. Release 1.0's own extraction read 318.0 ps on the
+  same pin, and of its start nets only this one was over 300 ps; the
+  next was a root flop's scan output (``_02355_``, 296.3 ps, 302.7 ps after
+  the third run's route). Laying every signal net again moved these nets
+  by 2 to 2.5%.
+- The ``DEST_ENABLE`` gates' outputs carry 24 fF (15.7 fF of pins, 8.7 fF
+  of wire); the x4 gate's own output slew was 54.2 ps and its worst flop
+  60.08 ps at TT. With the x5 gate swapped in on the same extraction, the
+  worst flop read 52.9 ps.
+
+The ECO stage now, before its own edits and on the release's extraction:
+
+- splits each start net whose worst load is over 0.29 ns at any corner
+  (``TOP_ENABLE_SPLIT_SLEW``; 10% under the limit, against the 2.5% that
+  the reroute moved a net) into groups of up to eight loads, split in
+  halves along the longer side, each behind a BUFx4f at its centre, or,
+  for one group, halfway between the driver and the loads. Two nets met
+  it: ``net11570`` (6 groups) and ``_02355_`` (one group), 7 buffers;
+- gives each start scan input under 10 ps of hold a buffer in front
+  (``TOP_ENABLE_START_HOLD_MARGIN``). One met it: the root flop scan input
+  ``g_root[5].u_root.age[10]``, +8.8 ps in release 1.0 and +2.0 ps after
+  the third run's route;
+- gates each enable word with an ICGx5 in place of an ICGx4;
+- repairs on placement estimates with a 20% slew margin in place of 15%,
+  since the new reset nets to the root gates came out of the third run's
+  route 7.5% under the limit (87 repair buffers, 73 before).
+
+=====================================  ==========
+Item                                   Count
+=====================================  ==========
+Cells added                            994
+Cells removed, resized or moved        0
+Of the added: enable flops             64
+Clock gates (ICGx5)                    2
+Repeaters on the enables               223
+Repair buffers                         87
+Split buffers on start nets            7
+Hold buffers, start scan input         1
+Hold buffers, new flops                3
+Scan enable buffers                    2
+Spare cells (18 groups along the       342, with
+spine)                                 18 tie cells
+Fill taken out and laid again          1,163,748
+Nets changed by the ECO                790
+Nets routed again                      36,293 (every signal net)
+Router violations                      0
+=====================================  ==========
+
+The ECO placement took 3.9 minutes and the route 28.2 minutes on 8
+threads. The flow's extracted timing after the finish stage: +68.4 ps
+setup at SS, +5.9 ps hold at FF (+21.1 ps at SS). The scan shift
+simulation of the top first stopped on the new cell (no model of ICGx5 in
+the netlist simulations' cell models, MODMISSING); the model was added and
+the simulation passed.
+
+Sign-off of the fourth run
+--------------------------
+
+::
+
+    SIGNOFF PASS ecs_top: 31 passed; not applicable: antenna, rebuilt, record
+    slew/func/SS: 0 pins over; worst g_root[52].eco_enable/A 0.3028 ns (at most 0.32)
+    slew/func/FF: 0 pins over; worst g_root[52].eco_enable/A 0.3049 ns (at most 0.32)
+    clocks slew/func/TT: 52.028 ps (at most 60), u_regs.dest_enable[16]$_DFF_P_/CLK; 0 of 6526 pins over
+    setup/func/SS: 0.057082 ns, scan_in[85] to u_apb.address[4]$_DFFE_PP_/SI
+    hold/func/FF: 0.005881 ns, u_regs.mbist_result_held[15]$_SDFF_PN0_/QN to u_regs.dest_enable[20]$_DFF_P_/SI
+    frozen: ports, pins, pin_order, outline, placement 0 changes
+
+The whole run with ``--record`` took 50 minutes on 6 cores (drc the
+longest at 2,993 s). ``signoff run --release`` then passed at the
+partition (SIGNOFF PASS, 30 passed, the lock check among them).
+
+===========================  ====================  ====================
+Figure                       Third run             Fourth run
+===========================  ====================  ====================
+Pins over the slew limit     4 (worst 0.3255 ns)   0 (worst 0.3049 ns)
+Clock slew at TT             60.083 ps             52.028 ps
+Top setup SS, hold FF        +56.2 ps, +2.0 ps     +57.1 ps, +5.9 ps
+Flat func SS setup, FF hold  +47.0 ps, +2.0 ps     +48.8 ps, +5.9 ps
+===========================  ====================  ====================
+
+Setup moved from release 1.0
+----------------------------
+
+The top's worst setup at SS is the same path in both releases:
+``scan_in[85]`` into ``u_apb.address[4]`` under the flow's bound of one
+core period, whose input delay counts from the registers' mean clock
+arrival (``at_mean_arrival clk``). The data path is 18.8 ps in both. The
+mean arrival at SS, read with the sign-off command's SDC helper on each
+release's own extraction, rose from 546.4 ps to 571.0 ps, and the slack
+fell by the same 25.7 ps (+82.8 to +57.1 ps, equal to sign-off's). On the
+reference register's path the clock trunk stages are slower (trunk 4
+47.4 to 56.5 ps, west arm 0 44.9 to 51.1 ps), on the same wires: the
+trunk nets kept their wires, but their extracted capacitance rose
+(``clk_trunk_4`` 19.3 to 28.8 fF, ``clk_trunk_3`` 9.2 to 12.9 fF,
+``clk_tap_1`` 6.7 to 9.7 fF). The route stage lifts the non-default rule
+of the kept clock nets while the router runs (see above), so the signal
+nets laid again could run beside the trunk at the default spacing, where
+release 1.0's route had kept them at the rule's double spacing. The
+insertion of every ``clk`` register rose alike (flat, top registers at SS
+567.9 to 644.5 ps against 547.5 to 615.4 ps), so register to register
+paths are not hurt; the port budgets move with the mean, and sign-off's
+port skew check passes (32.4 ps against 58.8 ps at SS).
+
 Whatever failed or went unchecked
 ---------------------------------
 
@@ -183,8 +298,21 @@ Whatever failed or went unchecked
 - The partition's frozen check refused its final database as its own start
   ("frozen.start is the final layout itself"); it now starts from the
   release's DEF.
-- The number of pins that stop a changed-nets-only route is unknown.
-- Flat timing in the shift and MBIST modes and the clock tree report of
-  release 1.1 were not run to the end before this record was written. The
-  drop at 1.25 times the power (summed 1.823% VDD, 2.058% VSS) and the
-  hand-off with its manifest passed.
+- The number of pins that stop a changed-nets-only route is unknown. On
+  the fourth run's placement, a changed-nets-only try stopped after 586 s
+  with DRT-1231 at ``g_root[10].u_root.grant_ingress[0]`` scan enable, a
+  third pin; the retry that adds the pin's instance's nets then stopped at
+  once, since it added that flop's clock net, which has no guides. The
+  route stage's own retry adds clock nets the same way; with every signal
+  net routed again it is not reached, and it is not mended in this
+  release.
+- Lifting the kept clock nets' rule while the router runs lets signal
+  wires lie beside the clock trunk at the default spacing; the trunk's
+  capacitance rose by up to 49% and the mean clock arrival by 24.6 ps at
+  SS. Sign-off's routing check holds such nets to the LEF's spacing, not
+  to the rule's, so it does not see this.
+- Own checks on the fourth run, all PASS: scan shift through the 86 chains
+  (longest 500), MBIST through the top's APB, the view pin check, the
+  instance count, flat timing in func, shift and MBIST at SS and FF, the
+  clock tree report, the summed drop (1.458% VDD, 1.646% VSS) and at 1.25
+  times the power (1.823%, 2.058%), and the hand-off with its manifest.

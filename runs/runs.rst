@@ -42,6 +42,8 @@ release 1.0 rebuilt          views            -       -      -        -         
 top, enable ECO second run   sign-off         passed  0      passed   0         0      -
 partition, release 1.1       sign-off         +68     0      +9.0     0         0      -
 top, enable ECO third run    sign-off         +56.2   0      +2.0     0         0      5,543
+top, enable ECO fourth run   sign-off         +57.1   0      +5.9     0         0      5,547
+partition, release 1.1       release run      +68     0      +9.0     0         0      -
 ===========================  ===============  ======  =====  =======  ========  =====  =========
 
 Cell area is the synthesized cell area without macros; on the top's
@@ -83,7 +85,8 @@ Records
   clone with the corrected limits, both levels at SIGNOFF PASS, each
   stage's time, the own scripts and the figures against the hand-off pass.
 * Release 1.1 ECO: release 1.0 rebuilt from its commit and held to its
-  record, the enable ECO's trials and its three runs on the release top,
-  the route of the changed nets alone stopping with DRT-1231, and the
-  sign-off of both levels (top: slew on 4 pins and clock slew on one pin
-  missed).
+  record, the enable ECO's trials and its four runs on the release top,
+  the route of the changed nets alone stopping with DRT-1231, the
+  sign-off of both levels (third run: slew on 4 pins and clock slew on one
+  pin missed; fourth run: SIGNOFF PASS at both levels) and why the top's
+  setup moved from release 1.0.

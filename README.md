@@ -22,9 +22,10 @@ with 28 checks passed and the top with 30, its levels check passing on the
 partition's PASS. Every own script of that run passed. The run record on
 the clean sign-off run gives each stage's time and each figure.
 
-Release 1.1 (destination enable, an ECO of the release 1.0 top) is not yet
-signed off at the top: its partition is SIGNOFF PASS, and its top misses
-only the slew limit, on four pins by up to 5.5 ps (Release 1.1 below).
+Release 1.1 (destination enable, an ECO of the release 1.0 top) is signed
+off at both levels in this repository's build: the partition SIGNOFF PASS
+with 29 checks passed and the top with 31, and `signoff run --release`
+passes at both (Release 1.1 below).
 
 ## Targets and results
 
@@ -88,14 +89,27 @@ with the sum, so this is noted and not pending.
 
 Weaknesses seen in the runs and not cured:
 
-- The top's worst slew pin stands 2 ps under the limit (0.318 ns at SS on
-  `g_root[11].u_root.u_age_gate.u_icg/SE`), set by its wire, and the top's
+- Release 1.0's worst slew pin stands 2 ps under the limit (0.318 ns at SS
+  on `g_root[11].u_root.u_age_gate.u_icg/SE`), set by its wire, and its
   hold at FF has 8.8 ps of slack. The clean run repeated both exactly.
+  Release 1.1 splits that net; its worst slew is 0.3049 ns at FF, on a
+  core reset net to the root gates.
 - Rerouting only the changed nets after an ECO stops with DRT-1231 (in
   release 1.1 at scan enable pins of root arbiter flops whose nets kept
-  their wires), so each ECO round lays every signal net again.
-- Release 1.1's top has +2.0 ps of hold at FF (scan inputs) and +56.2 ps of
-  setup at SS, below release 1.0's +8.8 and +82.8 ps.
+  their wires; three pins met on three tries), so each ECO round lays
+  every signal net again. The route stage's retry adds the stopped pin's
+  instance's clock net too, which has no guides, so that retry fails at
+  once; with every signal net routed again it is not reached.
+- While the ECO route runs, the clock nets that keep their wires lose
+  their non-default rule, and the signal nets laid again may lie beside
+  the clock trunk at the default spacing. In release 1.1 the trunk's
+  extracted capacitance rose by up to 49% (`clk_trunk_4` 19.3 to 28.8 fF)
+  and the mean clock arrival at SS by 24.6 ps, which takes the port
+  budget path `scan_in[85]` into the APB chain from +82.8 to +57.1 ps.
+  Sign-off holds such nets to the LEF's spacing, so it does not see the
+  lost double spacing.
+- Release 1.1's top has +5.9 ps of hold at FF (a new flop's scan input)
+  against release 1.0's +8.8 ps.
 - The spare cells are at the top only; the partition has none, so a change
   inside it cannot be made in metal alone.
 - The top's DRC is drawn on 280 of the die's 1,400 windows a run. On this
@@ -154,64 +168,70 @@ credits to an egress port whose link is down and start them again without
 a reset. It is made as an ECO of the release 1.0 top's routed database,
 rebuilt from commit ec513c1 and shown equal to release 1.0 by its netlist
 and DEF checksums; the partition is the release 1.0 partition as it is.
-The run record on the release 1.1 ECO gives the trials, the causes and
-the fixes.
+The run record on the release 1.1 ECO gives the trials, the four ECO runs,
+the causes and the fixes.
 
-The sign-off runs of release 1.1 are in this repository's build, not yet
-from a clean clone. The partition's whole run with `--record` ended
-SIGNOFF PASS with 29 checks passed, its frozen check (everything, netlist
-and base layers included) passing against the release's DEF. The top's
-whole run with `--record` ended SIGNOFF FAIL with 29 checks passed, its
-frozen check (ports, pins, pin order, outline and placement against the
-release 1.0 top database) among them, and two missed: slew on 4 pins
-(worst 0.3255 ns against 0.32 ns at SS, on the `test_mode` net to the root
-arbiters' clock gates, which stood at 0.318 ns in release 1.0 and moved
-when every signal net was laid again) and clock slew on one pin (60.083 ps
-against 60 ps at TT, on a flop of the `DEST_ENABLE_HI` clock gate, whose
-net has no clock buffer). Both stand in `signoff/pending`, written after
-that run. Timing passed in every mode at every corner. Own checks on the
-release 1.1 build: scan shift through all 86 chains (longest 500) PASS,
-MBIST on the partition's netlist and through the top's APB PASS, the
-four-state reset run PASS, flat timing in func at SS and FF PASS (the
-other modes not run yet), the summed drop PASS, the view pin check PASS,
-the drop at 1.25 times the power PASS (summed 1.823% VDD and 2.058% VSS
-against 3%), and the hand-off folder with its checked manifest.
+The flow of release 1.1 is that of commit 97abba5. Its sign-off runs
+were made in this repository's build (the ECO's fourth run):
+
+- The partition's whole run with `--record`: SIGNOFF PASS, 29 checks
+  passed, its frozen check (everything, netlist and base layers included)
+  passing against the release's DEF. `signoff run --release`: SIGNOFF
+  PASS, 30 passed, the lock check among them.
+- The top's whole run with `--record`: SIGNOFF PASS, 31 passed, its frozen
+  check (ports, pins, pin order, outline and placement against the release
+  1.0 top database) among them. `signoff run --release`: see the record
+  of the run below.
+- Own checks on that build, all PASS: scan shift through all 86 chains
+  (longest 500), MBIST on the partition's netlist and through the top's
+  APB, the four-state reset run, flat timing in func, shift and MBIST at SS
+  and FF, the clock tree report, the summed drop and the drop at 1.25
+  times the power, the view pin check, the instance count and the hand-off
+  folder with its checked manifest.
 
 | Item | Release 1.0 | Release 1.1 |
 | --- | --- | --- |
 | Top cells, synthesized | 23,208 | 23,326 |
-| Top cells, placed | 33,956 | 34,928 |
-| Cells added, removed, resized, moved (frozen check) | - | 972, 0, 0, 0 |
-| Nets routed again (frozen check) | - | 25,536 of the top's nets changed their wires (36,271 signal nets laid again) |
-| Top worst setup at SS, hold at FF (sign-off) | +82.8 ps, +8.8 ps | +56.2 ps, +2.0 ps |
-| Flat timing, func at SS and FF | setup +70.4 ps at SS, +313.5 ps at FF; hold +25.4 ps at SS, +8.7 ps at FF | setup +47.0 ps at SS, +295.5 ps at FF; hold +13.8 ps at SS, +2.0 ps at FF |
-| Worst slew | 0.318 ns | 0.3255 ns (4 pins over) |
+| Top standard cells, placed | 33,956 | 34,950 |
+| Cells added, removed, resized, moved (frozen check) | - | 994, 0, 0, 0 |
+| Nets routed again | - | 36,293 signal nets (every one; 790 changed by the ECO) |
+| Top worst setup at SS, hold at FF (sign-off) | +82.8 ps, +8.8 ps | +57.1 ps, +5.9 ps |
+| Flat timing, worst of all modes | setup +70.1 ps at SS (mbist), +313.5 ps at FF; hold +25.4 ps at SS (func), +8.7 ps at FF | setup +48.3 ps at SS (mbist; func +48.8 ps), +296.4 ps at FF; hold +21.1 ps at SS, +5.9 ps at FF |
+| Worst slew | 0.318 ns | 0.3049 ns (FF; 0.3028 ns at SS) |
+| Clock slew at TT | 49.2 ps | 52.0 ps |
 | Top drop, VDD and VSS | 0.870%, 1.098% | 0.871%, 1.098% |
 | Summed drop, VDD and VSS | 1.458%, 1.647% | 1.458%, 1.646% |
+| Summed drop at 1.25 times the power | 1.822%, 2.058% | 1.823%, 2.058% |
 | Top power | 465.5 mW | 465.6 mW |
 | Longest scan chain | 491 | 500 |
 
-The worst setup at SS is the `clk` to `pclk` bound into the APB chain
-(`u_apb.address[4]` scan input), as in release 1.0, 23 ps worse after the
-reroute; the `clk` group's worst is +89.8 ps in both releases. The worst
-hold at FF is on scan inputs: a root arbiter's age flop
-(`g_root[5].u_root.age[10]`) and the shift path into
-`u_regs.dest_enable[20]`. Both margins are below the change plan's
-expectation (about +60 ps and +8 ps).
+The worst setup at SS is the same path in both releases, `scan_in[85]`
+into the APB chain under the flow's one-period bound. Its input delay
+counts from the registers' mean clock arrival, which rose from 546.4 to
+571.0 ps at SS because the clock trunk's capacitance rose after the
+reroute (Weaknesses above); the data path is unchanged at 18.8 ps. The
+worst hold at FF is the shift path into the new flop
+`u_regs.dest_enable[20]`.
 
 Only the changed nets were to be routed again, but routing them alone
-stopped twice with DRT-1231 at scan enable pins of root arbiter flops
-whose nets the ECO had not touched and which kept their wires, so every
-signal net was routed again while the clock nets that the ECO left alone
-kept theirs (the route stage keeps the changed-nets mode and a retry on
-DRT-1231). The ECO adds 342 spare cells in 18 groups along the spine,
-inputs tied, for a later metal-only change; the partition has none.
+stopped with DRT-1231 at scan enable pins of root arbiter flops whose
+nets the ECO had not touched and which kept their wires (three pins on
+three tries), so every signal net was routed again while the clock nets
+that the ECO left alone kept theirs. Laying them again moved the nets
+nearest the slew limit by 2 to 2.5%, so the ECO splits every start net
+over 0.29 ns on the release's extraction and pads the one start scan
+input under 10 ps of hold. The ECO adds 342 spare cells in 18 groups
+along the spine, inputs tied, for a later metal-only change; the
+partition has none.
 
-Open for release 1.1: the two slew misses above (pending); a whole top
-sign-off run that reads the pending rows; flat timing in the shift and
-MBIST modes and the clock tree report on the release 1.1 build; `signoff run --release`; and
-the clean `make signoff` of the release commit from a fresh clone, with
-its record. Routing the changed nets alone is not solved.
+<img src="runs/pictures/top_route_1_1.png" width="640" alt="Routed ecs_top of release 1.1">
+
+The routed top of release 1.1 (`make build/ecs_top/eco_route.png`, the
+ECO's fourth run).
+
+Open for release 1.1: the clean `make signoff` of commit 97abba5 from a
+fresh clone, with its record (see the run records); routing the changed
+nets alone.
 
 ## Tools
 
@@ -250,7 +270,9 @@ levels, and ends with a line `N passed, N failed`. `.ci/run` calls it.
 | `make cts-top`, `make route-top` | top clock trunk and trees, then its global route |
 | `make detail-route-top`, `make eco-top` | top detailed route, then two timing ECO rounds on its extracted wires (hold, removal and slew), each routing again only if it changed a cell; the second keeps the clock nets' wires (release 1.0's own flow) |
 | `make release-1.0` | both levels of release 1.0 built from its commit ec513c1 in `build/release_1.0` with that commit's make, and held to the release record's checksums |
+| `make release-1.0-partition` | release 1.0's partition alone, built from its commit in `build/release_1.0` |
 | `make enable-eco-top` | the destination enable ECO on the release 1.0 top: the patch, legalized with every start cell held, then the route |
+| `make build/ecs_top/eco_route.png` | the picture of the top after the ECO's route |
 | `make gds-top` | release 1.0 and the ECO, then fill, extraction and GDS with the partition's layout |
 | `make views-top` | the top's abstract LEF and its SS, TT and FF timing views |
 | `make flat-timing`, `make ir-sum`, `make clock-tree` | timing of both levels flat in every mode at SS and FF, the summed drop per rail, and clock insertion and skew at each level and between the levels, from the sign-off runs |
@@ -260,7 +282,7 @@ levels, and ends with a line `N passed, N failed`. `.ci/run` calls it.
 | `make ir-load` | the flow's drop analysis of both final databases at 1.0 and 1.25 times the workload's power, with maps and the summed drop |
 | `make instance-count`, `make synth-units-top` | placed instances of both levels by class and origin, and the top's cells by unit |
 | `make handoff` | both levels' hand-off views under `build/handoff`, with a checked manifest |
-| `make signoff` | release 1.0 from its commit, the ECO and the top's GDS and views, both sign-off runs and every own check; fails unless both levels reach SIGNOFF PASS and every own check passes |
+| `make signoff` | release 1.0 from its commit, the ECO and the top's GDS and views, both sign-off runs and every own check; the partition's sign-off and simulations run beside the top's build, the top's simulations beside its sign-off; fails unless both levels reach SIGNOFF PASS and every own check passes |
 
 Every stage writes a database under `build/` and reruns only when the
 content of its inputs changes. `build/` may be a link to a cache folder.
