@@ -253,8 +253,10 @@ Sign-off of the fourth run
     frozen: ports, pins, pin_order, outline, placement 0 changes
 
 The whole run with ``--record`` took 50 minutes on 6 cores (drc the
-longest at 2,993 s). ``signoff run --release`` then passed at the
-partition (SIGNOFF PASS, 30 passed, the lock check among them).
+longest at 2,993 s). ``signoff run --release`` then passed at both
+levels on the same build, each in a folder of its own: the partition
+SIGNOFF PASS with 30 checks passed and the top with 32, the lock check
+among them at both.
 
 ===========================  ====================  ====================
 Figure                       Third run             Fourth run

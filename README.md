@@ -180,8 +180,8 @@ were made in this repository's build (the ECO's fourth run):
   PASS, 30 passed, the lock check among them.
 - The top's whole run with `--record`: SIGNOFF PASS, 31 passed, its frozen
   check (ports, pins, pin order, outline and placement against the release
-  1.0 top database) among them. `signoff run --release`: see the record
-  of the run below.
+  1.0 top database) among them. `signoff run --release`: SIGNOFF PASS,
+  32 passed, the lock check among them.
 - Own checks on that build, all PASS: scan shift through all 86 chains
   (longest 500), MBIST on the partition's netlist and through the top's
   APB, the four-state reset run, flat timing in func, shift and MBIST at SS
