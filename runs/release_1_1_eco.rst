@@ -301,13 +301,22 @@ Whatever failed or went unchecked
   ("frozen.start is the final layout itself"); it now starts from the
   release's DEF.
 - The number of pins that stop a changed-nets-only route is unknown. On
-  the fourth run's placement, a changed-nets-only try stopped after 586 s
-  with DRT-1231 at ``g_root[10].u_root.grant_ingress[0]`` scan enable, a
-  third pin; the retry that adds the pin's instance's nets then stopped at
-  once, since it added that flop's clock net, which has no guides. The
-  route stage's own retry adds clock nets the same way; with every signal
-  net routed again it is not reached, and it is not mended in this
-  release.
+  the fourth run's placement, changed-nets-only tries (6 threads, in a
+  scratch folder, with a copy of the route stage that leaves the stopped
+  instance's clock net alone) stopped with DRT-1231 at a new root flop pin
+  each time: ``g_root[10].u_root.grant_ingress[0]`` SE after 586 s (first
+  iteration), ``g_root[57].u_root.offer_ingress[17]`` SI after 984 s
+  (second iteration, 11,111 markers after the first), and
+  ``g_root[23].u_root.offer_ingress[15]`` SI after 942 s (third
+  iteration; 11,150 markers after the first, 941 after the second). None
+  of these five stopped instances (the two of the trials included) has a
+  cell of the ECO beside it: every cell within 0.2 um across and one row
+  up or down is a release 1.0 cell. So a new neighbour is not the cause,
+  and the cause was not found. The route stage's own retry adds the
+  stopped instance's clock net too, which has no guides, so that retry
+  stops at once (``eco_route: the changed net ... has no guides``); with
+  every signal net routed again it is not reached, and it is not mended in
+  this release.
 - Lifting the kept clock nets' rule while the router runs lets signal
   wires lie beside the clock trunk at the default spacing; the trunk's
   capacitance rose by up to 49% and the mean clock arrival by 24.6 ps at

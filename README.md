@@ -96,7 +96,8 @@ Weaknesses seen in the runs and not cured:
   core reset net to the root gates.
 - Rerouting only the changed nets after an ECO stops with DRT-1231 (in
   release 1.1 at scan enable pins of root arbiter flops whose nets kept
-  their wires; three pins met on three tries), so each ECO round lays
+  their wires; a new pin on each of five tries, none beside a cell of
+  the ECO; the cause was not found), so each ECO round lays
   every signal net again. The route stage's retry adds the stopped pin's
   instance's clock net too, which has no guides, so that retry fails at
   once; with every signal net routed again it is not reached.
@@ -215,8 +216,8 @@ worst hold at FF is the shift path into the new flop
 
 Only the changed nets were to be routed again, but routing them alone
 stopped with DRT-1231 at scan enable pins of root arbiter flops whose
-nets the ECO had not touched and which kept their wires (three pins on
-three tries), so every signal net was routed again while the clock nets
+nets the ECO had not touched and which kept their wires (a new pin on
+each of five tries), so every signal net was routed again while the clock nets
 that the ECO left alone kept theirs. Laying them again moved the nets
 nearest the slew limit by 2 to 2.5%, so the ECO splits every start net
 over 0.29 ns on the release's extraction and pads the one start scan
