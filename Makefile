@@ -211,6 +211,7 @@ include flow/release.mk
 # built first; its sign-off and simulations then run beside the rest of release 1.0 and the top's ECO, the
 # top's simulations beside the top's sign-off, and the checks that read the sign-off reports side by side.
 # The partition's own make runs with the release stamps held (-o), so that two makes never write them.
+# The top's synthesis of the release 1.1 RTL is the netlist that sign-off holds the ECO's netlist to.
 SIGNOFF_CORES := 6
 PARTITION_CHECK_VARS := PARTITION_NETLIST=$(PARTITION_FINAL_DIR)/final.v PARTITION_CHAINS=$(PARTITION_FINAL_DIR)/scan_chains.txt
 .PHONY: signoff
@@ -221,7 +222,7 @@ signoff:
 	@{ signoff run -j $(SIGNOFF_CORES) signoff/$(PARTITION).toml --out build/signoff/$(PARTITION); \
 	  $(MAKE) -k -o $(RELEASE_1_0_DIR)/partition.txt scan-sim-partition mbist-sim-partition reset-sim $(PARTITION_CHECK_VARS) || \
 	  echo "partition simulations" >> build/signoff/own_checks.failed; } > build/signoff/partition_stage.log 2>&1 & \
-	$(MAKE) release-1.0 && $(MAKE) gds-top views-top; status=$$?; wait; \
+	$(MAKE) release-1.0 && $(MAKE) synth-top gds-top views-top; status=$$?; wait; \
 	grep "SIGNOFF\|^make.*Error\|PASS\|FAIL" build/signoff/partition_stage.log; exit $$status
 	@echo "signoff: the top's simulations run beside its sign-off, log in build/signoff/top_simulations.log"
 	@{ $(MAKE) -k scan-sim-top mbist-sim-top view-ports instance-count $(PARTITION_CHECK_VARS) || \
