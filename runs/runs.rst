@@ -44,6 +44,8 @@ partition, release 1.1       sign-off         +68     0      +9.0     0         
 top, enable ECO third run    sign-off         +56.2   0      +2.0     0         0      5,543
 top, enable ECO fourth run   sign-off         +57.1   0      +5.9     0         0      5,547
 partition, release 1.1       release run      +68     0      +9.0     0         0      -
+top, release 1.1             release run      +57.1   0      +5.9     0         0      5,547
+top, release 1.1 clean       sign-off         +57.1   0      +5.9     0         0      5,547
 ===========================  ===============  ======  =====  =======  ========  =====  =========
 
 Cell area is the synthesized cell area without macros; on the top's
@@ -90,3 +92,7 @@ Records
   sign-off of both levels (third run: slew on 4 pins and clock slew on one
   pin missed; fourth run: SIGNOFF PASS at both levels) and why the top's
   setup moved from release 1.0.
+* Clean sign-off run of release 1.1: ``make signoff`` from a fresh clone
+  of 97abba5 to the top's sign-off (stopped: no synthesized top netlist),
+  then again at 9662563 in the same folder, both levels SIGNOFF PASS and
+  every own check passing, with each stage's time.

@@ -172,7 +172,7 @@ and DEF checksums; the partition is the release 1.0 partition as it is.
 The run record on the release 1.1 ECO gives the trials, the four ECO runs,
 the causes and the fixes.
 
-The flow of release 1.1 is that of commit 97abba5. Its sign-off runs
+The flow of release 1.1 is that of commit 9662563 (97abba5 and the fix of `make signoff` below). Its sign-off runs
 were made in this repository's build (the ECO's fourth run):
 
 - The partition's whole run with `--record`: SIGNOFF PASS, 29 checks
@@ -230,9 +230,18 @@ partition has none.
 The routed top of release 1.1 (`make build/ecs_top/eco_route.png`, the
 ECO's fourth run).
 
-Open for release 1.1: the clean `make signoff` of commit 97abba5 from a
-fresh clone, with its record (see the run records); routing the changed
-nets alone.
+A clean `make signoff` of commit 97abba5 from a fresh clone and an empty
+build folder rebuilt release 1.0, the ECO and the partition's sign-off in
+3 h 28 min, but stopped the top's sign-off on three checks: `make signoff`
+did not build the top's synthesized netlist of the new RTL. Commit 9662563
+adds it, and `make signoff` run again in the same clone and folder at that
+commit ended with both levels SIGNOFF PASS (30 and 32 passed, lock
+included) and every own check passing, every figure equal to this
+repository's build (run record on the clean sign-off run of release 1.1).
+
+Open for release 1.1: one uninterrupted clean `make signoff` of the final
+commit from an empty folder; routing the changed nets alone; the lifted
+clock rule during the ECO route (Weaknesses).
 
 ## Tools
 
