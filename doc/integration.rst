@@ -130,8 +130,9 @@ Top's ``pclk`` registers (87)              72.3 to 74.2        35.8 to 37.2     
 In release 1.0 the feedback and grant port registers lie within 5.9 ps of
 their common mean at SS (571.6 ps), and within 3.4 ps at FF; in release
 1.1 within 9.8 ps at SS (597.1 ps) and 7.0 ps at FF. Release 1.1's
-insertion is about 23 ps longer at SS, because the clock trunk's
-capacitance rose when the ECO laid every signal net again beside it. The chip's clock tree must
+insertion is about 23 ps longer at SS, because the ECO's route redrew
+the clock trunk at the layer's default width in place of its
+non-default rule's, which raised its extracted capacitance. The chip's clock tree must
 deliver ``clk`` with this insertion taken into account, or the inputs must
 be held for as long: the timing views' input hold times are long (release 1.0: 354 ps
 on ``fb_valid`` at SS) because the views' clock starts at the ``clk``

@@ -89,12 +89,12 @@ scan enables that kept their wires. The router's worker takes a pin's
 access points only inside its own box, and stops when none lies there. On
 a net that keeps its wires the pin is met by the wire rather than by a
 guide, which appears to put such a pin in a worker that holds none of its
-access points; this was read from the router's source and not proved. How
-many such pins the top has was not found. Each try costs about 10 minutes,
-so the release stage routes every signal net again (36,196) and lets the
-clock nets that the ECO did not change keep their wires, as the second
-timing round of release 1.0 did. The route stage keeps both modes
-(``TOP_ECO_REROUTE``) and the retry on DRT-1231.
+access points. Each try costs about 10 minutes, so the release stage
+routes every signal net again (36,196) and lets the clock nets that the
+ECO did not change keep their wires, as the second timing round of
+release 1.0 did. The route stage keeps both modes (``TOP_ECO_REROUTE``)
+and the retry on DRT-1231. The cause was found later, on the fourth run's
+placement (The cause of DRT-1231, below).
 
 The ECO run
 -----------
@@ -267,6 +267,78 @@ Top setup SS, hold FF        +56.2 ps, +2.0 ps     +57.1 ps, +5.9 ps
 Flat func SS setup, FF hold  +47.0 ps, +2.0 ps     +48.8 ps, +5.9 ps
 ===========================  ====================  ====================
 
+The cause of DRT-1231
+---------------------
+
+Read from the detailed router's source (how a worker sets up its nets)
+and shown on the fourth run's placement database (``enable_eco.odb``),
+in a scratch folder, with a copy of the route stage that leaves a stopped
+instance's clock net alone:
+
+- While any net keeps its wires, the router's first three iterations run
+  in its incremental mode. A worker then takes every net that keeps wires
+  inside its box and finds that net's pins where the wire's ends and vias
+  touch a pin shape inside the box. For each pin so found it needs one of
+  the pin's access points inside the same box, and stops with DRT-1231
+  when none lies there.
+- The scan enable and scan input pins of SDFHx1 include an M2 bar about
+  1 um long. Release 1.0's route meets some of them on that bar, by a
+  VIA23 or an M2 wire end, up to 1 um from the pin's access point.
+- The first stop, ``g_root[10].u_root.grant_ingress[0]`` SE: the scan
+  enable net's M2 wire ends on the bar at x = 299.250 um, and the pin's
+  access point lies at x = 299.241 um. At iteration 0 a worker is 7 gcells
+  of 0.57 um, so 299.250 um (75 times 3.99 um) is a worker's edge: the
+  worker to its right holds the wire's end on the pin but not the access
+  point, 9 nm to the left. The other stopped scan enables are met the same
+  way: ``offer_ingress[17]`` by a VIA23 on the bar at x = 264.141 um, its
+  access point at 265.113 um; ``win[2]`` by an M2 end at 323.190 um, its
+  access point at 324.189 um; ``age[21]`` by a VIA23 at 319.725 um, its
+  access point at 320.193 um.
+- The ECO did not move these access points: a new pin access analysis of
+  the ECO's database gives every old cell's pin the preferred access
+  point stored by release 1.0's route, but for 4 of 118,617 pins (two
+  INVx1 and two OA211x2, none of them stopped). The wires on the bars are
+  release 1.0's own. A route of every signal net never meets them, since
+  it lays each of those nets again from its access points; only the clock
+  nets keep their wires there.
+
+``scripts/eco_kept_nets.tcl`` lists, before the route, the nets that keep
+their wires and touch one of their own pins' M2 shapes outside the gcell
+of its access point (1,250 signal nets and 12 gate clock nets on the
+fourth run's placement), and those whose M2 overlaps an M2 shape of a
+cell that the ECO added (97 signal nets; the new flops' bars and the
+clock gates' pins lie under M2 wires that passed over the free rows). It
+lists the 1,343 signal nets among them; clock nets, which have no guides,
+are counted and not listed. Three changed-nets-only routes on 4 threads,
+beside other runs: the 790 changed nets and the 1,343 listed; the same
+and the 63 kept signal nets named by that route's markers after
+iteration 7; and the 2,133 and every kept signal net with M2 to M4 wire
+within 1 um of an added cell (``HALO=1000``).
+
+===============  ======  ===================================================
+Nets routed      Time    Result
+===============  ======  ===================================================
+2,133            56 min  no DRT-1231; 19,002 markers after iteration 0,
+                         1,521 after 1, 100 after 7, 84 after 12: stopped,
+                         not converging. After 7, 58 were M2 shorts between
+                         a routed and a kept net, at the new register bank
+                         (x 0 to 20 um) and the spine's centre (260 to
+                         300 um)
+2,196            62 min  no DRT-1231; 2 markers left after the last
+                         iteration: a kept clock leaf over the new flop
+                         ``u_regs.dest_enable[62]`` on M2, and one M4 short
+8,370 (halo)     52 min  no DRT-1231, 0 router and 0 antenna violations
+===============  ======  ===================================================
+
+The flow's finish stage on the third route's database read +67.6 ps
+setup and +21.8 ps hold at SS and +5.6 ps hold at FF, against +68.4,
++21.1 and +5.9 ps for the release's route of every signal net (36,293
+nets, 28.2 minutes on 8 threads), and ``clk_trunk_4`` extracted at the
+same 28.75 fF. So routing fewer nets gains no timing here, and the
+released database, routed and signed off with every signal net laid
+again, stays as it is. Adopting the list and the halo in the route stage
+needs a new route, both sign-off runs and a clean run; it is open.
+
 Setup moved from release 1.0
 ----------------------------
 
@@ -282,10 +354,18 @@ reference register's path the clock trunk stages are slower (trunk 4
 trunk nets kept their wires, but their extracted capacitance rose
 (``clk_trunk_4`` 19.3 to 28.8 fF, ``clk_trunk_3`` 9.2 to 12.9 fF,
 ``clk_tap_1`` 6.7 to 9.7 fF). The route stage lifts the non-default rule
-of the kept clock nets while the router runs (see above), so the signal
-nets laid again could run beside the trunk at the default spacing, where
-release 1.0's route had kept them at the rule's double spacing. The
-insertion of every ``clk`` register rose alike (flat, top registers at SS
+of the kept clock nets while the router runs (see above), and the router
+writes those nets' wires back without it: the DEF of release 1.1 draws
+every piece of ``clk_trunk_4`` as ``TAPER`` (the layer's default width),
+on the same points, layers and vias where release 1.0 drew it at the
+``clock_trunk`` rule's width, and the net's rule, put back after the
+route, does not widen them again. In the extraction, the trunk's coupling
+to itself rose from 6.1 to 17.4 fF and its coupling to other nets from
+0.9 to 2.6 fF. A scratch route that laid 8,370 nets in place of every
+signal net (The cause of DRT-1231, above) gave ``clk_trunk_4`` the same
+28.75 fF, so the rise comes from the trunk's own redrawn wires and not
+from signal nets laid beside it; an earlier reading of this record
+blamed the latter. The insertion of every ``clk`` register rose alike (flat, top registers at SS
 567.9 to 644.5 ps against 547.5 to 615.4 ps), so register to register
 paths are not hurt; the port budgets move with the mean, and sign-off's
 port skew check passes (32.4 ps against 58.8 ps at SS).
@@ -300,7 +380,7 @@ Whatever failed or went unchecked
 - The partition's frozen check refused its final database as its own start
   ("frozen.start is the final layout itself"); it now starts from the
   release's DEF.
-- The number of pins that stop a changed-nets-only route is unknown. On
+- Before the cause was found (next section), on
   the fourth run's placement, changed-nets-only tries (6 threads, in a
   scratch folder, with a copy of the route stage that leaves the stopped
   instance's clock net alone) stopped with DRT-1231 at a new root flop pin
@@ -311,17 +391,21 @@ Whatever failed or went unchecked
   iteration; 11,150 markers after the first, 941 after the second). None
   of these five stopped instances (the two of the trials included) has a
   cell of the ECO beside it: every cell within 0.2 um across and one row
-  up or down is a release 1.0 cell. So a new neighbour is not the cause,
-  and the cause was not found. The route stage's own retry adds the
+  up or down is a release 1.0 cell. The route stage's own retry adds the
   stopped instance's clock net too, which has no guides, so that retry
   stops at once (``eco_route: the changed net ... has no guides``); with
   every signal net routed again it is not reached, and it is not mended in
   this release.
-- Lifting the kept clock nets' rule while the router runs lets signal
-  wires lie beside the clock trunk at the default spacing; the trunk's
-  capacitance rose by up to 49% and the mean clock arrival by 24.6 ps at
-  SS. Sign-off's routing check holds such nets to the LEF's spacing, not
-  to the rule's, so it does not see this.
+- Lifting the kept clock nets' rule while the router runs makes the
+  router write their wires back at the default width (``TAPER`` in the
+  DEF): the 15 kept nets with a rule, the clock trunk among them, lost
+  their non-default width in release 1.1's layout. The trunk's capacitance
+  rose by up to 49% and the mean clock arrival by 24.6 ps at SS. Sign-off
+  passes (clock slew 52.0 ps at TT, port skew 32.4 ps against 58.8 ps),
+  and its routing check does not hold a net to its rule's width. Not
+  mended in this release: the route stage would have to keep the rule on
+  the kept nets and clear the router's spacing markers on them (the
+  partition probe above), or write the rule back onto each wire path.
 - Own checks on the fourth run, all PASS: scan shift through the 86 chains
   (longest 500), MBIST through the top's APB, the view pin check, the
   instance count, flat timing in func, shift and MBIST at SS and FF, the

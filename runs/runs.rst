@@ -88,7 +88,9 @@ Records
   stage's time, the own scripts and the figures against the hand-off pass.
 * Release 1.1 ECO: release 1.0 rebuilt from its commit and held to its
   record, the enable ECO's trials and its four runs on the release top,
-  the route of the changed nets alone stopping with DRT-1231, the
+  the route of the changed nets alone stopping with DRT-1231 and its
+  cause, three scratch routes of the changed nets and the nets that
+  ``scripts/eco_kept_nets.tcl`` lists (the last, 8,370 nets, clean), the
   sign-off of both levels (third run: slew on 4 pins and clock slew on one
   pin missed; fourth run: SIGNOFF PASS at both levels) and why the top's
   setup moved from release 1.0.

@@ -94,21 +94,28 @@ Weaknesses seen in the runs and not cured:
   hold at FF has 8.8 ps of slack. The clean run repeated both exactly.
   Release 1.1 splits that net; its worst slew is 0.3049 ns at FF, on a
   core reset net to the root gates.
-- Rerouting only the changed nets after an ECO stops with DRT-1231 (in
-  release 1.1 at scan enable pins of root arbiter flops whose nets kept
-  their wires; a new pin on each of five tries, none beside a cell of
-  the ECO; the cause was not found), so each ECO round lays
-  every signal net again. The route stage's retry adds the stopped pin's
-  instance's clock net too, which has no guides, so that retry fails at
-  once; with every signal net routed again it is not reached.
+- Rerouting only the changed nets after an ECO stopped with DRT-1231, so
+  each ECO round lays every signal net again. The cause is known (run
+  record on the release 1.1 ECO, The cause of DRT-1231): release 1.0's
+  route meets some SDFHx1 scan pins on their M2 bar, up to 1 um from the
+  pin's access point, and while a net keeps its wires the router stops
+  when one of its windows holds such a touch but no access point.
+  `scripts/eco_kept_nets.tcl` lists the nets that would stop or block the
+  route; with those and every net within 1 um of an added cell (8,370
+  nets), a scratch route of release 1.1's placement ended with 0
+  violations and the same timing as the release's. The route stage does
+  not use the list yet. Its retry adds the stopped pin's instance's clock
+  net too, which has no guides, so that retry fails at once; with every
+  signal net routed again it is not reached.
 - While the ECO route runs, the clock nets that keep their wires lose
-  their non-default rule, and the signal nets laid again may lie beside
-  the clock trunk at the default spacing. In release 1.1 the trunk's
-  extracted capacitance rose by up to 49% (`clk_trunk_4` 19.3 to 28.8 fF)
-  and the mean clock arrival at SS by 24.6 ps, which takes the port
-  budget path `scan_in[85]` into the APB chain from +82.8 to +57.1 ps.
-  Sign-off holds such nets to the LEF's spacing, so it does not see the
-  lost double spacing.
+  their non-default rule, and the router writes their wires back without
+  it: in release 1.1 the 15 kept nets with a rule, the clock trunk among
+  them, are drawn at the layer's default width (`TAPER` in the DEF) on
+  release 1.0's own points. The trunk's extracted capacitance rose by up
+  to 49% (`clk_trunk_4` 19.3 to 28.8 fF, mostly its coupling to itself)
+  and the mean clock arrival at SS by 24.6 ps, which takes the port budget
+  path `scan_in[85]` into the APB chain from +82.8 to +57.1 ps. Sign-off
+  passes, and its routing check does not hold a net to its rule's width.
 - Release 1.1's top has +5.9 ps of hold at FF (a new flop's scan input)
   against release 1.0's +8.8 ps.
 - The spare cells are at the top only; the partition has none, so a change
@@ -209,8 +216,8 @@ were made in this repository's build (the ECO's fourth run):
 The worst setup at SS is the same path in both releases, `scan_in[85]`
 into the APB chain under the flow's one-period bound. Its input delay
 counts from the registers' mean clock arrival, which rose from 546.4 to
-571.0 ps at SS because the clock trunk's capacitance rose after the
-reroute (Weaknesses above); the data path is unchanged at 18.8 ps. The
+571.0 ps at SS because the clock trunk, redrawn at the default width by
+the ECO's route, has more capacitance (Weaknesses above); the data path is unchanged at 18.8 ps. The
 worst hold at FF is the shift path into the new flop
 `u_regs.dest_enable[20]`.
 
@@ -218,7 +225,10 @@ Only the changed nets were to be routed again, but routing them alone
 stopped with DRT-1231 at scan enable pins of root arbiter flops whose
 nets the ECO had not touched and which kept their wires (a new pin on
 each of five tries), so every signal net was routed again while the clock nets
-that the ECO left alone kept theirs. Laying them again moved the nets
+that the ECO left alone kept theirs. The cause, found later, and a
+scratch route of 8,370 nets that ended clean are in the run record on the
+release 1.1 ECO (The cause of DRT-1231); the released database is the
+route of every signal net. Laying them again moved the nets
 nearest the slew limit by 2 to 2.5%, so the ECO splits every start net
 over 0.29 ns on the release's extraction and pads the one start scan
 input under 10 ps of hold. The ECO adds 342 spare cells in 18 groups
