@@ -94,7 +94,9 @@ Records
   sign-off of both levels (third run: slew on 4 pins and clock slew on one
   pin missed; fourth run: SIGNOFF PASS at both levels) and why the top's
   setup moved from release 1.0.
-* Clean sign-off run of release 1.1: ``make signoff`` from a fresh clone
-  of 97abba5 to the top's sign-off (stopped: no synthesized top netlist),
-  then again at 9662563 in the same folder, both levels SIGNOFF PASS and
-  every own check passing, with each stage's time.
+* Clean sign-off run of release 1.1: one uninterrupted ``make signoff``
+  of the release commit 39880a1 from a fresh clone and an empty folder
+  (5 h 11 min), both levels SIGNOFF PASS and every own check passing, with
+  each stage's time; and the earlier run of 97abba5, which stopped at the
+  top's sign-off (no synthesized top netlist) and passed at 9662563 in a
+  second pass.

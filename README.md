@@ -22,10 +22,11 @@ with 28 checks passed and the top with 30, its levels check passing on the
 partition's PASS. Every own script of that run passed. The run record on
 the clean sign-off run gives each stage's time and each figure.
 
-Release 1.1 (destination enable, an ECO of the release 1.0 top) is signed
-off at both levels in this repository's build: the partition SIGNOFF PASS
-with 29 checks passed and the top with 31, and `signoff run --release`
-passes at both (Release 1.1 below).
+Release 1.1 (destination enable, an ECO of the release 1.0 top, commit
+39880a1) is signed off at both levels in this repository's build: the
+partition SIGNOFF PASS with 29 checks passed and the top with 31, and
+`signoff run --release` passes at both. One clean `make signoff` of the
+release commit from an empty folder repeated it (Release 1.1 below).
 
 ## Targets and results
 
@@ -179,7 +180,7 @@ and DEF checksums; the partition is the release 1.0 partition as it is.
 The run record on the release 1.1 ECO gives the trials, the four ECO runs,
 the causes and the fixes.
 
-The flow of release 1.1 is that of commit 9662563 (97abba5 and the fix of `make signoff` below). Its sign-off runs
+The flow of release 1.1 is that of commit 39880a1 (the same as 9662563: 97abba5 and the fix of `make signoff` below). Its sign-off runs
 were made in this repository's build (the ECO's fourth run):
 
 - The partition's whole run with `--record`: SIGNOFF PASS, 29 checks
@@ -240,18 +241,23 @@ partition has none.
 The routed top of release 1.1 (`make build/ecs_top/eco_route.png`, the
 ECO's fourth run).
 
-A clean `make signoff` of commit 97abba5 from a fresh clone and an empty
-build folder rebuilt release 1.0, the ECO and the partition's sign-off in
-3 h 28 min, but stopped the top's sign-off on three checks: `make signoff`
-did not build the top's synthesized netlist of the new RTL. Commit 9662563
-adds it, and `make signoff` run again in the same clone and folder at that
-commit ended with both levels SIGNOFF PASS (30 and 32 passed, lock
-included) and every own check passing, every figure equal to this
-repository's build (run record on the clean sign-off run of release 1.1).
+Release 1.1 is commit 39880a1. One clean `make signoff` of it, from a
+fresh clone with an empty build folder and an empty home folder, ran
+without a stop in 5 h 11 min: it rebuilt release 1.0 from commit ec513c1
+and held it to its record, ran the ECO, its route and views, and both
+sign-off runs, and ended with both levels SIGNOFF PASS (30 and 32 passed,
+lock included) and every own check passing, every figure and the top's
+netlist, DEF, views and scan chains equal to this repository's build
+(run record on the clean sign-off run of release 1.1, with each stage's
+time). An earlier clean run of commit 97abba5 needed a second pass,
+because `make signoff` did not yet build the top's synthesis; commit
+9662563 fixed that.
 
-Open for release 1.1: one uninterrupted clean `make signoff` of the final
-commit from an empty folder; routing the changed nets alone; the lifted
-clock rule during the ECO route (Weaknesses).
+Open for release 1.1: routing the changed nets alone in the route stage
+(the cause of DRT-1231 is found and a scratch route of 8,370 nets ended
+clean, but the stage does not use it); the clock trunk and the other kept
+nets with a rule drawn at the default width by the ECO's route; the top's
+hold margin of +5.9 ps at FF (Weaknesses).
 
 ## Tools
 
