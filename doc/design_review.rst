@@ -7,7 +7,9 @@ fixed in the plan before the RTL was written, and each has a test or run that
 covers it. Rows R1 to R10 come from the first review, S1 to S4 from the
 second, and P1 to P4 were found while the specification was written. Rows
 E1 to E3 come from the review of release 1.1, which adds the destination
-enable as an ECO of the top and leaves the partition as it is. The
+enable as an ECO of the top and leaves the partition as it is. Rows F1 and
+F2 are faults found in the released design after release 1.1, mended in
+the RTL and laid out anew at both levels. The
 testbench runs are named as ``+test=NAME`` in the testbench.
 
 .. list-table::
@@ -201,3 +203,30 @@ testbench runs are named as ``+test=NAME`` in the testbench.
        root arbiters. They fit the chains with at least 54 places to spare.
      - The ECO's placed and routed timing at SS and FF, flat timing in every
        mode, and the top's scan shift simulation with its chain lengths
+   * - F1
+     - Nine ingresses of partitions 2 and 4 backlogged to one destination at
+       interval 1. Partition 4's losing ingress was offered again at the
+       same phase of a 12-edge cycle, each time against partition 2, which
+       was ahead because partition 4's other ingresses had won at the edges
+       between, so ingress 34 was never granted again. The root's order
+       bounded the partition's wait, not the ingress's.
+     - high
+     - The destination arbiter's pointer stays on a requesting ingress
+       until it is granted, and once that head's offer loses the arbiter
+       offers the head alone, which gives every ingress a grant within 360
+       edges of its slot read (Specification, the bound per ingress).
+     - ``root_fairness`` run (the ingress bound sweep over four start
+       cycles), which fails on the release 1.1 RTL, and the model
+       comparison in every run
+   * - F2
+     - ``rst_n`` falls just before a ``clk`` edge at which a root arbiter
+       loads a grant. The synchronizer cleared at once, and its clear
+       reached the grant registers through untimed arcs at different
+       times, so a grant could leave half cleared and name another ingress.
+     - high
+     - Both reset synchronizers sample their ports on clock edges, so each
+       reset is asserted and released through timed paths; the Interface
+       counts the reset's edges from that.
+     - The reset path check (``make reset-paths``), which fails on the
+       release 1.1 netlist, the ``reset_core``, ``reset_apb`` and
+       ``apb_core_reset`` runs, and sign-off timing of every mode

@@ -40,9 +40,11 @@ How a credit moves
 3. The wheel's current slot advances every two cycles. Each slot is read once
    per lap, its 64-bit mask is ORed into the eligible bitmap, and the slot is
    cleared by a full-mask write of zeros in the next cycle.
-4. For each destination, an 8:1 round-robin destination arbiter picks one
-   ingress that is eligible, backlogged and not on offer, and offers it to
-   the top as a candidate.
+4. For each destination, an 8:1 destination arbiter picks one ingress that
+   is eligible, backlogged and not on offer, and offers it to the top as a
+   candidate: round robin from its pointer, which stays on an ingress until
+   that ingress is granted, and that ingress alone once its offer has lost,
+   so that every ingress is granted within a bound (Destination arbiter).
 5. At the top, the root arbiter of each destination picks the offering
    partition that was granted least recently. It drives ``grant_valid`` and
    ``grant_ingress`` for that destination and returns a win bit to the
@@ -209,27 +211,88 @@ interval is at least 1, and a slot that is written by an insert at interval
 Destination arbiter
 ~~~~~~~~~~~~~~~~~~~
 
-For each destination ``d`` the arbiter keeps a round-robin pointer (3 bits,
-reset 0), the candidate register (valid and 3-bit ingress) and a history of
-the candidates of the last four edges. History entry ``h0`` is the candidate
-register itself; at each edge ``h3 <= h2``, ``h2 <= h1``, ``h1 <= h0`` and
-``h0`` takes the new pick. Every entry resets to invalid.
+For each destination ``d`` the arbiter keeps a pointer (3 bits, reset 0), a
+hold flag (reset 0), the candidate register (valid and 3-bit ingress) and a
+history of the candidates of the last four edges. History entry ``h0`` is
+the candidate register itself; at each edge ``h3 <= h2``, ``h2 <= h1``,
+``h1 <= h0`` and ``h0`` takes the new pick. Every entry resets to invalid.
+``cand_valid[d]`` and ``cand_ingress[3d +: 3]`` are the candidate register.
 
-Ingress ``i`` requests ``d`` when ``eligible[d]`` and ``backlog[d]`` are set
-and no valid history entry names ``i``. The arbiter picks the first
-requesting ingress at or after its pointer, in increasing order modulo 8,
-loads it into the candidate register with valid set and moves the pointer
-to the ingress after it. With no request the candidate register loads valid
-0 and ingress 0, and the pointer stays. ``cand_valid[d]`` and
-``cand_ingress[3d +: 3]`` are the candidate register.
+Ingress ``i`` *requests* ``d`` when ``eligible[d]`` and ``backlog[d]`` are
+set, and is *open* when it requests and no valid history entry names it.
+The *head* is the ingress at the pointer while it requests; when that
+ingress does not request there is no head.
 
 The win bit ``win[d]`` is registered at the partition's input. A registered
 win refers to entry ``h3``, the offer loaded three edges earlier, and at the
 next edge clears ``eligible[d]`` and ``inflight[d]`` of the ingress that
-``h3`` names. A win while ``h3`` is invalid is ignored (the top never sends
-one). The history masks an ingress for four edges after its offer, so the
-pick for the edge at which a win acts never names the winner again, and a
-credit is offered at most once before its result has acted.
+``h3`` names. A valid ``h3`` with the registered win clear is a lost offer.
+A win while ``h3`` is invalid is ignored (the top never sends one). The
+head's offer *has won* when a head exists, ``h3`` is valid and names it and
+the registered win is 1, and *has lost* when the same holds with the win 0.
+
+At every edge, with all terms taken from register values before the edge:
+
+* The arbiter is *holding* when the hold flag is set or the head's offer has
+  lost. Holding, it loads the head into the candidate register if the head
+  is open, and nothing otherwise. Not holding, it loads the first open
+  ingress at or after the pointer, in increasing order modulo 8. With
+  nothing to load the candidate register loads valid 0 and ingress 0.
+* The pointer steps to the next ingress, modulo 8, when the head's offer
+  has won, or when there is no head and some ingress requests. Otherwise it
+  stays.
+* The hold flag takes the value: holding, a head exists and its offer has
+  not won.
+
+So the pointer stays on a requesting ingress until that ingress's offer
+wins, and once the head's offer has lost, the arbiter offers the head alone
+until it wins or stops requesting. The history masks an ingress for four
+edges after its offer, so the pick for the edge at which a win acts never
+names the winner again, a credit is offered at most once before its result
+has acted, and a losing ingress is offered again five edges after its offer
+at the earliest, every fifth edge while the arbiter holds on it.
+
+**The bound per ingress.** Count edges as in the pipeline of a credit, from
+its slot read at edge 0, so that the credit is eligible from edge 1. An
+ingress whose credit is read at edge 0, that keeps its backlog set and
+whose destination stays enabled, is granted at the grant output by edge
+360. The root arbiter's order bounds the wait of a partition (Root
+arbiter); the pointer and the hold flag carry that bound to each ingress:
+
+1. *A head is granted within 44 edges.* Let an ingress be the head from
+   the cycle after edge ``c`` and keep requesting. It is at the pointer, so
+   whenever it is open it is the arbiter's pick, holding or not. Let ``t``
+   be its first offer whose result acts after edge ``c``: an offer still in
+   the history at ``c``, or the offer at ``c + 1``, so
+   ``c - 3 <= t <= c + 1``. If that offer wins, the grant leaves at
+   ``t + 3``. If it loses, the arbiter holds from the pick at ``t + 4`` and
+   offers the head alone at ``t + 5``, ``t + 10``, and so on. Every other
+   offer of this arbiter was loaded by ``t + 3``, and its result reached
+   the root's grant register by ``t + 5``, before the head's offer at
+   ``t + 5`` reaches it at ``t + 7``. From then on this partition is not
+   granted ``d`` except through the head, so no partition moves ahead of it
+   in the root's order, and each loss of the head moves the winner, which
+   was ahead, behind it. At most seven partitions are ahead, so the eighth
+   offer of the hold, at ``t + 40`` at the latest, wins, and its grant
+   leaves at ``t + 43 <= c + 44``. Its win acts at ``t + 44 <= c + 45``,
+   where the pointer steps on.
+2. *The pointer reaches the ingress within 315 edges.* From edge 1 the
+   ingress requests, so the pointer cannot pass it: the pointer steps past
+   a position only when nothing there requests or when the head there has
+   won. At most seven positions lie from the pointer up to the ingress. The
+   pointer leaves a position that holds no head one edge after it arrives,
+   and one that holds a head by 45 edges after the head's tenure began (1),
+   which for the position that it holds at edge 1 is by edge 46. So it
+   reaches the ingress by edge ``1 + 7 x 45 = 316``.
+3. The ingress is then the head, and (1) gives its grant by edge
+   ``316 + 44 = 360``.
+
+A destination disabled by its enable bit loads no offer at the root, so the
+bound counts from the later of the slot read and the edge at which the bit
+is set. The testbench holds nine ingresses of two partitions backlogged to
+one destination, with the updates presented at four consecutive start
+cycles, and checks every grant against the bound (Verification, the root
+fairness run).
 
 Interval table
 ~~~~~~~~~~~~~~
@@ -297,10 +360,15 @@ Top
 Reset distribution
 ~~~~~~~~~~~~~~~~~~
 
-``rst_n`` is asynchronous. A reset synchronizer, whose two flops clear at
-once when ``rst_n`` falls and release on two ``clk`` edges, gives the core
-reset of the top. The top's core logic leaves reset in the cycle after the
-second edge at which ``rst_n`` is seen high. One pipeline register at the
+``rst_n`` is asynchronous. A reset synchronizer of two flops, which sample
+``rst_n`` at every ``clk`` edge and have no reset of their own, gives the
+core reset of the top, so the core reset is asserted and released on
+``clk`` edges and reaches every register that it resets through timed
+paths. Both clocks must run while a reset is held. The top's registers take
+the reset at the third ``clk`` edge after ``rst_n`` falls, or at the fourth
+when ``rst_n`` falls within the first flop's setup and hold window of an
+edge; until then they run as before. The top's core logic leaves reset in
+the cycle after the second edge at which ``rst_n`` is seen high. One pipeline register at the
 top drives every partition's ``rst_n``, and the partition registers it again
 (see above), so partition cycle 0 starts two edges after the top's first
 cycle out of reset. ``presetn`` is synchronized to ``pclk`` in the same way
@@ -325,7 +393,11 @@ grant is invalid, ``grant_ingress`` is 0, no win is sent and the order stays.
 Least-recently-granted order gives a bound that does not depend on the
 retry period of a losing partition: a partition that offers is granted
 within its eighth offer, since at most seven others are ahead of it and
-each of them moves behind it when granted.
+each of them moves behind it when granted. That bounds the partition, not
+the ingress: a partition whose other ingresses are granted between the
+offers of a losing one moves to the back each time. The destination
+arbiter holds on its losing head and offers nothing else, which carries the
+bound to every ingress (Destination arbiter, the bound per ingress).
 
 Destination enable
 ~~~~~~~~~~~~~~~~~~
@@ -338,8 +410,8 @@ grant and no win follow, and the age matrix holds its order.
 
 The partitions see an ordinary loss. The offer's history entry expires
 after four edges, the credit stays eligible and in flight, and the
-destination arbiter offers that ingress or another one again, a lone
-credit every fifth edge. No credit is lost or duplicated, and an ingress
+destination arbiter offers it again: a head whose offer has lost is held
+and offered alone every fifth edge. No credit is lost or duplicated, and an ingress
 still holds at most one credit per destination. The ingress's other
 destinations are picked as before, because the picker skips a destination
 that has a credit in flight. A backlog clear while the destination is
@@ -351,8 +423,11 @@ register block. An offer captured at edge W or earlier is still granted, at
 the grant output's edge W + 2 at the latest, and no offer captured after W
 is. After a write that sets the bit, every offer loaded at edge W or later
 is captured, so the bound of eight offers holds from the first offer
-loaded at or after W. With every bit set the design behaves exactly as
-release 1.0, cycle for cycle, from the edge at which the last bit was set.
+loaded at or after W. With every bit set the enables take no part: from
+the edge at which the last bit was set, the design runs cycle for cycle as
+it would without enables from the same state. It does not run as release
+1.0 did, whose destination arbiters neither held on a losing ingress nor
+kept the pointer on an ungranted one.
 The Interface document gives the bounds counted from ``apb_pready``.
 
 There is one set of enables, in the register block at the spine's west
@@ -390,7 +465,9 @@ reset. Its path, in edges after its capture at the spine's west end (edge 0):
 
 A lookup in the cycle after edge 7 reads the new interval. The refresh lane
 has the same seven stages. A counter that resets to 0 names destination
-``0, 1, ..., 63, 0, ...`` in turn, one a cycle, and the lane computes the
+``0, 1, ..., 63, 0, ...`` in turn, one a cycle: it names destination 0 in
+the top's first cycle out of reset, and destination 0 enters stage 1 at the
+edge that ends that cycle. The lane computes the
 interval from that destination's stored record and the current base and
 factors. At stage 1 the record lane's update of the stored record is not yet
 visible to the refresh lane, and both lanes reach a table at the same

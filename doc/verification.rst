@@ -64,7 +64,12 @@ Run                    What it shows
 ``root_fairness``      Partition 0 granted last, then partitions 1 to 5 saturate one destination;
                        partition 0 must be granted by its eighth offer (S1). The same with the
                        destination disabled while partitions 0 to 7 hold credits, counting
-                       offers from the first one loaded at or after the enable's edge
+                       offers from the first one loaded at or after the enable's edge. Then,
+                       after a core reset and the boot sequence each time, ingresses 17, 20,
+                       23, 32 and 34 to 38 backlogged to destination 62 at interval 1, the
+                       updates presented in one cycle with ``k mod 4`` = 3, 0, 1 and 2, and
+                       held for 4,000 cycles: every grant within 360 edges of its slot read,
+                       and no contender's credit older than that at the end (F1)
 ``random`` (2 seeds)   Random updates, feedback and APB traffic against the model. Groups of 16
                        destinations are disabled and enabled again in mid-traffic until every
                        bit has been cleared and set, with ``apb_pready`` in each quarter of the
@@ -72,8 +77,8 @@ Run                    What it shows
                        out of the other traffic) must not lose or double a credit (E2)
 =====================  ===========================================================================
 
-The twelve runs take 10 to 15 s together on the RTL (12.8 s in the top's
-sign-off run of this release).
+The twelve runs take 15 to 20 s together on the RTL; the ingress bound
+sweep adds about 17,000 cycles to ``root_fairness``.
 
 Planted faults
 --------------
@@ -143,7 +148,15 @@ Four-state reset simulation    Icarus run of the top's RTL from unknown inputs; 
                                unknown after either reset
 MBIST netlist simulation       the memory test on the partition's netlist, clean and with a
                                planted cell fault and a stuck-on mask bit
-SLVT share                     at most 25% of cells in SLVT
+SLVT share                     at most 25% of cells in SLVT, on each level's synthesized netlist
+                               and, in ``make signoff``, on its final netlist
+Reset paths                    ``rst_n`` and ``presetn`` on both levels' netlists linked flat,
+                               in the functional and MBIST constraints: every path end that a
+                               port reaches with the cells' clear and preset arcs on must also
+                               be reached with them off, as sign-off times, and every path end
+                               from the ports and from the synchronizers' last flops must be
+                               constrained (synthesized netlists in ``make ci``, final netlists
+                               in ``make signoff``)
 Floorplan and scan check       utilization, macro orientation and keep-outs, pin sides,
                                routing layers, chain count and length
 Summed drop                    the partition's and the top's sign-off drop per rail against
@@ -184,6 +197,9 @@ Not tested
   override the partition's parameter.
 * The fairness bound of eight offers is asserted but never reached, since
   five competing partitions make partition 0 wait two offers at most.
+* The bound per ingress of 360 edges is far from reached: in the sweep of
+  nine contenders the longest wait was 20 edges from slot read to grant.
+  The derivation in the specification, not a run, is what shows the bound.
 * APB writes of rate registers during traffic: the design applies them a
   few cycles before the bridge answers, so the testbench writes them only
   while no ingress is backlogged.

@@ -79,6 +79,7 @@ module ecs_model #(
   logic [63:0] offer_valid [8];
   logic [2:0]  offer_ingress [8][64];
   logic [2:0]  arbiter_pointer [8][64];
+  logic [63:0] arbiter_hold [8];
   logic [63:0] win_input [8];
   logic [6:0]  interval_table [64];
 
@@ -157,26 +158,16 @@ module ecs_model #(
     partition_reset();
   end
 
-  // Synchronize the core reset
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      reset_first <= 1'b0;
-      reset_second <= 1'b0;
-    end else begin
-      reset_first <= 1'b1;
-      reset_second <= reset_first;
-    end
+  // Synchronize the core reset: asserted and released on two clk edges
+  always_ff @(posedge clk) begin
+    reset_first <= rst_n;
+    reset_second <= reset_first;
   end
 
-  // Synchronize the APB reset
-  always_ff @(posedge pclk or negedge presetn) begin
-    if (!presetn) begin
-      preset_first <= 1'b0;
-      preset_second <= 1'b0;
-    end else begin
-      preset_first <= 1'b1;
-      preset_second <= preset_first;
-    end
+  // Synchronize the APB reset in the same way on pclk
+  always_ff @(posedge pclk) begin
+    preset_first <= presetn;
+    preset_second <= preset_first;
   end
 
   // Run the APB side of the register handshake. Register writes are otherwise applied when the testbench
@@ -283,6 +274,7 @@ module ecs_model #(
     for (int p = 0; p < 8; p++) begin
       offer_valid[p] = '0;
       win_input[p] = '0;
+      arbiter_hold[p] = '0;
       /*verilator unroll_disable*/
       for (int d = 0; d < 64; d++) begin
         offer_ingress[p][d] = '0;
@@ -384,6 +376,14 @@ module ecs_model #(
     logic [63:0] rotated;
     logic [63:0] lowest;
     logic [7:0]  request;
+    logic [7:0]  requesting;
+    logic [2:0]  oldest;
+    logic        oldest_valid;
+    logic [2:0]  head;
+    logic        head_found;
+    logic        head_won;
+    logic        head_lost;
+    logic        holding;
     logic [7:0]  request_rotated;
     logic [7:0]  request_lowest;
     logic [2:0]  chosen;
@@ -423,11 +423,26 @@ module ecs_model #(
       for (int p = 0; p < 8; p++) begin
         /*verilator unroll_disable*/
         for (int d = 0; d < 64; d++) begin
+          // Request, the head (the ingress at the pointer while it requests) and the oldest offer's result
+          oldest_valid = 1'b0;
+          oldest = '0;
           for (int i = 0; i < 8; i++) begin
             g = p * 8 + i;
             on_offer = history[0][g] | history[1][g] | history[2][g] | history[3][g];
-            request[i] = eligible[g][d] & backlog[g][d] & ~on_offer[d];
+            requesting[i] = eligible[g][d] & backlog[g][d];
+            request[i] = requesting[i] & ~on_offer[d];
+            if (history[3][g][d]) begin
+              oldest_valid = 1'b1;
+              oldest = 3'(i);
+            end
           end
+          head = arbiter_pointer[p][d];
+          head_found = requesting[head];
+          head_won = head_found && oldest_valid && oldest == head && win_input[p][d];
+          head_lost = head_found && oldest_valid && oldest == head && !win_input[p][d];
+          holding = arbiter_hold[p][d] | head_lost;
+          // While the head's offer has lost, only the head is offered
+          if (holding) request = request & (8'd1 << head);
           if (request == 0) begin
             offer_valid[p][d] = 1'b0;
             offer_ingress[p][d] = '0;
@@ -437,9 +452,11 @@ module ecs_model #(
             chosen = 3'(arbiter_pointer[p][d] + $countones(request_lowest - 8'd1));
             offer_valid[p][d] = 1'b1;
             offer_ingress[p][d] = chosen;
-            arbiter_pointer[p][d] = chosen + 3'd1;
             new_history[p * 8 + int'(chosen)][d] = 1'b1;
           end
+          // The pointer stays on a requesting head until its offer wins, else steps on while any ingress requests
+          if (requesting != 0 && (head_won || !head_found)) arbiter_pointer[p][d] = head + 3'd1;
+          arbiter_hold[p][d] = holding & head_found & ~head_won;
         end
       end
 

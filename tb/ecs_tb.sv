@@ -48,6 +48,11 @@ module ecs_tb;
   localparam longint OFFER_PERIOD = 5;
   localparam longint FAIRNESS_OFFERS = 8;
 
+  // An ingress that stays backlogged to an enabled destination is granted within INGRESS_BOUND edges of its
+  // credit's slot read (specification, Destination arbiter, the bound per ingress): at most seven other
+  // heads before it, each granted within 45 edges of becoming head, then its own grant within 44.
+  localparam longint INGRESS_BOUND = 360;
+
   // An enable write acts at core edge W. Its acknowledge crosses two pclk flops and the bridge's answer
   // register, so apb_pready rises 20 to 30 ns after W, and the first clk edge that sees it, P, lies 18 to 26
   // edges after W. An offer captured at W is granted at W + 2, so no grant follows P of a clearing write.
@@ -376,7 +381,13 @@ module ecs_tb;
   longint grants_checked = 0;
   longint updates_accepted = 0;
   bit reset_at_previous_edge = 1'b1;
+  // A copy of the core reset synchronizer: rst_n is asserted and released through two clk flops
+  logic core_sync1 = 1'b0;
+  logic core_sync2 = 1'b0;
   bit latency_check_on = 1'b0;
+  bit ingress_bound_on = 1'b0;
+  longint ingress_bound_checked = 0;
+  longint ingress_bound_worst = 0;
   longint latency_checked = 0;
   longint latency_worst = 0;
   bit mbist_checks_on = 1'b0;
@@ -480,6 +491,16 @@ module ecs_tb;
         if (grant_edge - last_grant[g][d] < CREDIT_LOOP) begin
           failure($sformatf("grant for destination %0d to ingress %0d at edge %0d only %0d edges after its last (one credit granted twice)",
                             d, g, grant_edge, grant_edge - last_grant[g][d]));
+        end
+        if (ingress_bound_on) begin
+          longint read_cycle;
+          read_cycle = model.slot_read_cycle(g, d);
+          ingress_bound_checked++;
+          if (grant_edge - read_cycle > ingress_bound_worst) ingress_bound_worst = grant_edge - read_cycle;
+          if (read_cycle < 0 || grant_edge - read_cycle > INGRESS_BOUND || grant_edge <= read_cycle) begin
+            failure($sformatf("grant for destination %0d to ingress %0d at edge %0d, slot read at %0d, beyond the ingress bound of %0d",
+                              d, g, grant_edge, read_cycle, INGRESS_BOUND));
+          end
         end
         if (latency_check_on) begin
           longint read_cycle;
@@ -779,8 +800,11 @@ module ecs_tb;
       observe_slot_reads();
       observe_watch_pairs();
     end
-    if (rst_n !== 1'b1) reset_scoreboard();
-    reset_at_previous_edge = (rst_n !== 1'b1);
+    // The core's registers take the reset at an edge where its synchronizer's second flop is low
+    if (core_sync2 !== 1'b1) reset_scoreboard();
+    reset_at_previous_edge = (core_sync2 !== 1'b1);
+    core_sync2 = core_sync1;
+    core_sync1 = rst_n;
     ->sampled;
   end
 
@@ -1548,7 +1572,9 @@ module ecs_tb;
                                                 completed, error));
           abandoned = !completed;
 
-          // hold the reset and watch the bridge outputs
+          // hold the reset and watch the bridge outputs from the third pclk edge after presetn fell, where
+          // its synchronizer has asserted the bridge's reset
+          repeat (3) @(posedge pclk);
           repeat (3) begin
             @(negedge pclk);
             check(apb_pready === 1'b0 && apb_pslverr === 1'b0,
@@ -2322,6 +2348,62 @@ module ecs_tb;
   endtask
 
   // Partition 0 against five saturating partitions, from the back of the root order
+  // Nine ingresses of partitions 2 and 4 backlogged to one destination at interval 1, the updates
+  // presented in one cycle, swept over four consecutive start cycles k mod 4 = 3, 0, 1, 2 after a core
+  // reset and the boot sequence. Every grant must come within the ingress bound of its slot read, and at
+  // the end no contender may hold a credit read longer ago than the bound.
+  task automatic ingress_bound_sweep();
+    int contenders [9] = '{17, 20, 23, 32, 34, 35, 36, 37, 38};
+    int destination;
+    destination = 62;
+    for (int start = 0; start < 4; start++) begin
+      int phase;
+      int grants_before [9];
+      int least;
+      longint present_k;
+      phase = (start + 3) % 4;
+      assert_core_reset();
+      wait_cycles(12);
+      @(negedge clk);
+      #(clk_period_ns * 0.2);
+      rst_n = 1'b1;
+      enable_all_destinations();
+      write_all_bases(7'd1);
+      wait_all_ready(400);
+      wait_cycles(20);
+      while (int'(model.count) % 4 != phase) next_cycle();
+      present_k = longint'(model.count);
+      for (int n = 0; n < 9; n++) begin
+        grants_before[n] = grant_total[contenders[n]][destination];
+        push_update(contenders[n], destination, 1'b1);
+      end
+      progress($sformatf("ingress bound: nine ingresses backlogged to destination %0d in a cycle with k mod 4 = %0d",
+                         destination, int'(present_k % 4)));
+      ingress_bound_on = 1'b1;
+      next_cycle();
+      check(queues_empty(), "the nine updates were accepted at the edge that ends their cycle");
+      wait_cycles(4000);
+      least = 1 << 30;
+      for (int n = 0; n < 9; n++) begin
+        int g;
+        longint read_cycle;
+        g = contenders[n];
+        read_cycle = model.slot_read_cycle(g, destination);
+        if (grant_total[g][destination] - grants_before[n] < least) least = grant_total[g][destination] - grants_before[n];
+        check(read_cycle <= last_grant[g][destination] || cycle - read_cycle <= INGRESS_BOUND,
+              $sformatf("ingress %0d: %0d grants, credit read at %0d waits at most %0d edges at edge %0d", g,
+                        grant_total[g][destination] - grants_before[n], read_cycle, INGRESS_BOUND, cycle));
+      end
+      ingress_bound_on = 1'b0;
+      progress($sformatf("k mod 4 = %0d: the fewest grants of a contender in 4,000 cycles is %0d", int'(present_k % 4), least));
+      clear_all_backlogs();
+      wait_cycles(300);
+    end
+    check(ingress_bound_checked > 0 && ingress_bound_worst <= INGRESS_BOUND,
+          $sformatf("%0d grants within the ingress bound, the longest %0d edges from slot read (bound %0d)",
+                    ingress_bound_checked, ingress_bound_worst, INGRESS_BOUND));
+  endtask
+
   task automatic test_root_fairness();
     int destination;
     int held_back;
@@ -2398,6 +2480,7 @@ module ecs_tb;
     clear_all_backlogs();
     wait_cycles(200);
     fairness_after_enable(destination);
+    ingress_bound_sweep();
   endtask
 
   // The same order after the destination was disabled: partition 0 granted last, then partitions 1 to 7
