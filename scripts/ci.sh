@@ -60,10 +60,13 @@ step function_top signoff_step signoff/ecs_top.toml \
 
 wait
 
+# The reset ports' assertion paths on both levels' synthesized netlists, which the steps above built
+step reset_paths make reset-paths
+
 passed=$(grep -l pass build/ci/*.status | wc -l)
 failed=$(grep -l fail build/ci/*.status | wc -l)
 for status in build/ci/*.status; do
   echo "ci: $(basename "$status" .status): $(cat "$status")"
 done
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 8 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 9 ]
