@@ -53,11 +53,23 @@ set_output_delay {*}$apb_outside -max 5000 [get_ports {apb_prdata[*] apb_pready 
 set_output_delay {*}$apb_outside -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
 # Test ports, held or idle in this mode
-set test_inputs [get_ports {test_mode scan_en mbist_mode scan_in[*]}]
+# Chains 0 to 84 are clocked by clk and chain 85 by pclk, so each scan port is timed against the clock
+# of its chain.
+set core_scan_in {}
+set core_scan_out {}
+for {set bit 0} {$bit < 85} {incr bit} {
+  lappend core_scan_in "scan_in\[$bit\]"
+  lappend core_scan_out "scan_out\[$bit\]"
+}
+set test_inputs [get_ports [concat {test_mode scan_en mbist_mode} $core_scan_in]]
 set_input_delay {*}$core_outside -max 470 $test_inputs
 set_input_delay {*}$core_outside -min 0 $test_inputs
-set_output_delay {*}$core_outside -max 470 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -max 470 [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$apb_outside -max 470 [get_ports {scan_in[85]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[85]}]
+set_output_delay {*}$apb_outside -max 470 [get_ports {scan_out[85]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[85]}]
 
 # Resets
 # rst_n is asynchronous and only clears the reset synchronizer, so bound it to one core period

@@ -39,11 +39,23 @@ set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max 5000 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
-# Every other port, scan_in and scan_out included
-set core_inputs [get_ports {rst_n ing_valid[*] ing_set[*] ing_dest[*] fb_* test_mode scan_en mbist_mode scan_in[*]}]
+# Chain 85 is clocked by pclk, so its scan ports are timed against pclk
+set_input_delay {*}$apb_outside -max 5000 [get_ports {scan_in[85]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[85]}]
+set_output_delay {*}$apb_outside -max 5000 [get_ports {scan_out[85]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[85]}]
+
+# Every other port, the other scan_in and scan_out bits included
+set core_scan_in {}
+set core_scan_out {}
+for {set bit 0} {$bit < 85} {incr bit} {
+  lappend core_scan_in "scan_in\[$bit\]"
+  lappend core_scan_out "scan_out\[$bit\]"
+}
+set core_inputs [get_ports [concat {rst_n ing_valid[*] ing_set[*] ing_dest[*] fb_* test_mode scan_en mbist_mode} $core_scan_in]]
 set_input_delay {*}$core_outside -max 5000 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
-set core_outputs [get_ports {ing_ready[*] grant_valid[*] grant_ingress[*] scan_out[*]}]
+set core_outputs [get_ports [concat {ing_ready[*] grant_valid[*] grant_ingress[*]} $core_scan_out]]
 set_output_delay {*}$core_outside -max 5000 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 

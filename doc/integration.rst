@@ -110,8 +110,8 @@ Clocks and resets
 ``clk`` runs at 850 MHz in functional and MBIST mode and at 100 MHz in scan
 shift. ``pclk`` runs at 100 MHz, asynchronous to ``clk``, in every mode.
 Both clocks must run while their resets are asserted, because every
-register of the design except the reset synchronizers has a synchronous
-reset.
+register of the design has a synchronous reset or none, and the reset
+synchronizers assert and release their resets on clock edges.
 
 The clock insertion from the ``clk`` port, from both levels' sign-off
 netlists and parasitics linked flat (``make clock-tree``; release 1.0 from
@@ -139,8 +139,10 @@ on ``fb_valid`` at SS) because the views' clock starts at the ``clk``
 port.
 
 Hold ``rst_n`` low for at least 8 ``clk`` cycles. It can be asserted at any
-time and released at any time; the synchronizer releases the core two edges
-after it sees ``rst_n`` high. ``ing_ready`` rises 131 edges after the core
+time and released at any time; the synchronizer asserts the core reset two
+edges after it sees ``rst_n`` low and releases it two edges after it sees
+``rst_n`` high, and the top's registers take the reset at the edge after
+that. ``ing_ready`` rises 131 edges after the core
 leaves reset, once every wheel has been cleared, so updates offered earlier
 are not taken. Hold ``presetn`` low for at least 4 ``pclk`` cycles. Either
 reset can be applied alone, with the outcome given in the Interface
@@ -151,7 +153,8 @@ Port budgets
 
 The budgets are the time that the chip may use outside ``ecs_top``,
 measured from the mean ``clk`` arrival at the top's registers (or the mean
-``pclk`` arrival for APB), in the top's constraints of each mode.
+``pclk`` arrival for APB and scan chain 85, whose flops ``pclk`` clocks),
+in the top's constraints of each mode.
 
 =====================================  ==============  ==============
 Ports                                  func, mbist     shift
@@ -162,8 +165,11 @@ Ports                                  func, mbist     shift
 ``grant_valid``, ``grant_ingress``     530 ps          5 ns
 out
 APB in and out                         5 ns            5 ns
-``scan_*``, ``test_mode``,             470 ps          5 ns
-``scan_en``, ``mbist_mode``
+``scan_*`` but chain 85,               470 ps          5 ns
+``test_mode``, ``scan_en``,
+``mbist_mode``
+``scan_in[85]``, ``scan_out[85]``      470 ps, from    5 ns, from
+                                       ``pclk``        ``pclk``
 ``rst_n``                              at most 1,176   at most 1,176
                                        ps to the       ps
                                        synchronizer
