@@ -89,10 +89,12 @@ Ingress updates
 An update is accepted at an edge where ``ing_valid`` and ``ing_ready`` are 1.
 ``ing_ready`` is 0 while the core reset holds the partition, during the
 wheel clear sweep that follows it and throughout MBIST mode, and is 1
-otherwise. The reset reaches the partition through two registers, so
-``ing_ready`` falls at the second ``clk`` edge after ``rst_n`` falls. An
-update accepted at the first or second edge is dropped by the reset, as
-every backlog is. It rises at the
+otherwise. The core reset is asserted through the two flops of its
+synchronizer and reaches the partition through two more registers, so
+``ing_ready`` falls at the fourth ``clk`` edge after ``rst_n`` falls (the
+fifth when ``rst_n`` falls within the synchronizer's setup and hold window
+of an edge). An update accepted at the first to fourth (or fifth) edge is
+dropped by the reset, as every backlog is. It rises at the
 partition's edge 129 after a reset, which is 131 edges after the top's first
 cycle out of reset. Updates offered while ``ing_ready`` is 0 are not taken.
 
@@ -119,7 +121,10 @@ Feedback
 --------
 
 A record is taken at every edge where ``fb_valid`` is 1, from the top's
-first cycle out of core reset. Records during a core reset are lost. A
+first cycle out of core reset. Records taken after ``rst_n`` falls are
+lost: the reset reaches the rate unit at the third ``clk`` edge and the
+interval tables at the fifth (one edge later each within the
+synchronizer's setup and hold window), and every table returns to 127. A
 record for port ``d`` gives the interval that a lookup for ``d`` uses in
 every partition from the eighth cycle after its capture edge onward (the
 table is written at edge 7), until the next record or refresh for ``d``.
@@ -183,7 +188,9 @@ test. After each core reset:
 
 1. Wait until the bridge sees the core out of reset, two ``pclk`` edges
    after the core leaves it. An access before that ends with
-   ``apb_pslverr``.
+   ``apb_pslverr``, except one taken in the core's last ``clk`` cycle in
+   reset, before the bridge has seen the reset: it can be performed after
+   the reset and then ends without error.
 2. Write ``BASE_j``, the occupancy factors and the mark factor as needed.
 3. Write ``DEST_ENABLE_LO`` and ``DEST_ENABLE_HI`` with a 1 for every
    egress port whose link is up.
@@ -240,6 +247,9 @@ Two records for one port in a row           Both are written, one cycle apart, i
 APB write while the core is in reset        If the bridge sees the reset, the access ends with ``apb_pslverr``
                                             and no request. Otherwise the core side, in its first cycle out of
                                             reset, acknowledges the request with an error and does not perform it.
+                                            An access taken in the core's last ``clk`` cycle in reset, before the
+                                            bridge has seen the reset, can reach the core side after its first
+                                            cycle out of reset; it is then performed and ends without error.
 APB access in the first cycle after
 ``presetn`` ends                            Taken, with wait states until the synchronized acknowledge is low.
 APB access in the first cycle after
@@ -279,9 +289,17 @@ partitions and the rate unit to their reset values, drops every backlog,
 credit and offer, and starts a new wheel clear sweep. It clears both
 enable registers, so no destination is granted until software enables it
 again. The APB bridge keeps running and answers accesses as the table
-above says. ``grant_valid`` is 0 from the first ``clk`` edge after
-``rst_n`` falls, and grants resume only after new updates.
+above says. Both resets are asserted and released through two-flop
+synchronizers, so both clocks must run while a reset is held.
+``grant_valid`` is 0 from the third ``clk`` edge after ``rst_n`` falls,
+or from the fourth when ``rst_n`` falls within the synchronizer's setup
+and hold window of an edge. A grant at an earlier edge names the ingress
+whose credit won, as every grant does. Grants resume only after new
+updates.
 
-An APB reset (``presetn``) alone resets the bridge and its synchronizers.
+An APB reset (``presetn``) alone resets the bridge and its synchronizers,
+from the third ``pclk`` edge after ``presetn`` falls (the fourth within the
+setup and hold window): ``apb_pready`` and ``apb_pslverr`` are 0 from that
+edge until the reset ends, and an access can still end at an earlier edge.
 Scheduling, grants and all register contents, the enables included, are
 unaffected.
