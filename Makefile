@@ -14,11 +14,6 @@ PARTITION_JSON := designs/$(PARTITION).json
 PARTITION_SDC := constraints/$(PARTITION)_func.sdc
 rtl_files = $(if $(wildcard $(1)),$(shell $(PYTHON) -c "import json; print(' '.join(f for f in json.load(open('$(1)'))['files'] if f.startswith('rtl/')))"))
 PARTITION_RTL := $(call rtl_files,$(PARTITION_JSON))
-# Release 1.1 keeps the release 1.0 partition as it is, rebuilt from that release's commit, and starts
-# the top's ECO from the release 1.0 top
-RELEASE_1_0_DIR := build/release_1.0
-PARTITION_FINAL_DIR := $(RELEASE_1_0_DIR)/build/$(PARTITION)
-TOP_START_DIR := $(RELEASE_1_0_DIR)/build/ecs_top
 OPENROAD_COMMON := flow/common.tcl flow/settings.tcl
 
 .PHONY: synth-partition floorplan-partition place-partition ci-flow lookup-ports check-tests synth-top early-partition early-top FORCE
@@ -156,9 +151,10 @@ check-tests: $(PARTITION_DIR)/scan_stitch.odb
 	@ODB=tests/cases/no_such.odb $(OPENROAD) scripts/instance_count.tcl 2>&1 | \
 	  grep "^instance_count: FAIL tests/cases/no_such.odb does not exist" || { echo "check-tests: FAIL, accepted"; exit 1; }
 	@$(MAKE) --no-print-directory handoff-check-cases
-	@echo "check-tests: release match of a netlist that is not the recorded one"
-	@$(PYTHON) scripts/release_match.py --record tests/cases/release_match/record.tsv --build tests/cases/release_match/views \
-	  --out /dev/null | grep "^release_match: FAIL 1 of 1 views differ" || { echo "check-tests: FAIL, accepted"; exit 1; }
+	@echo "check-tests: reset path check of a synchronizer that clears its flops at once"
+	@NETLISTS=tests/cases/reset_paths/async_assert.v TOP=tiny_reset SDC=tests/cases/reset_paths/async_assert.sdc PORTS=rst_n \
+	  SYNCHRONIZERS=u_stage2 sta -no_init -exit scripts/reset_paths.tcl 2>&1 | \
+	  grep "^reset_paths: FAIL rst_n asserts u_register/D through a clear or preset arc" || { echo "check-tests: FAIL, accepted"; exit 1; }
 	@echo "check-tests: every check rejected its bad input"
 
 # Top synthesis with the partition as a black box, for the top's early constraint check
@@ -183,6 +179,24 @@ early-partition: $(PARTITION_DIR)/place.odb
 early-top: $(TOP_DIR)/synth.v
 	signoff run signoff/$(TOP).toml --early $< --out build/signoff/early_$(TOP)
 
+# The reset ports' assertion paths, on the synthesized netlists of both levels linked flat, or on the
+# netlists given: every register that rst_n or presetn reaches is reached through timed paths
+.PHONY: reset-paths
+RESET_PATH_NETLISTS ?= $(PARTITION_DIR)/synth.v $(TOP_DIR)/synth.v
+reset-paths: $(RESET_PATH_NETLISTS) scripts/reset_paths.tcl
+	@status=0; for mode in func mbist; do \
+	  NETLISTS="$(RESET_PATH_NETLISTS)" TOP=$(TOP) SDC=constraints/$(TOP)_$$mode.sdc PORTS="rst_n presetn" \
+	  SYNCHRONIZERS="u_reset_sync.reset_stage2* u_preset_sync.reset_stage2*" sta -no_init -exit scripts/reset_paths.tcl 2>&1 | \
+	  grep "^reset_paths" | sed "s/^/$$mode: /"; test $${PIPESTATUS[0]} -eq 0 || status=1; done; exit $$status
+
+# SLVT share of both levels' final netlists, which are delivered
+.PHONY: vt-final
+vt-final: $(PARTITION_DIR)/final_vt.txt $(TOP_DIR)/final_vt.txt
+$(PARTITION_DIR)/final_vt.txt: $(PARTITION_DIR)/final.v scripts/vt_share.py
+	$(PYTHON) scripts/vt_share.py $< --report $@
+$(TOP_DIR)/final_vt.txt: $(TOP_DIR)/final.v scripts/vt_share.py
+	$(PYTHON) scripts/vt_share.py $< --report $@
+
 # Summed static drop of both levels' sign-off runs
 .PHONY: ir-sum
 ir-sum:
@@ -191,8 +205,8 @@ ir-sum:
 # Each level's hand-off views held to its final netlist: the same signal pins, the same directions
 .PHONY: view-ports
 view-ports:
-	$(PYTHON) scripts/view_ports.py --netlist $(PARTITION_FINAL_DIR)/final.v --module $(PARTITION) --lef $(PARTITION_FINAL_DIR)/$(PARTITION).lef \
-	  $(foreach corner,SS TT FF,--lib $(PARTITION_FINAL_DIR)/$(PARTITION)_$(corner).lib) --supply VDD --supply VSS
+	$(PYTHON) scripts/view_ports.py --netlist $(PARTITION_DIR)/final.v --module $(PARTITION) --lef $(PARTITION_DIR)/$(PARTITION).lef \
+	  $(foreach corner,SS TT FF,--lib $(PARTITION_DIR)/$(PARTITION)_$(corner).lib) --supply VDD --supply VSS
 	$(PYTHON) scripts/view_ports.py --netlist $(TOP_DIR)/final.v --module $(TOP) --lef $(TOP_DIR)/$(TOP).lef \
 	  $(foreach corner,SS TT FF,--lib $(TOP_DIR)/$(TOP)_$(corner).lib) --supply VDD --supply VSS
 
@@ -205,28 +219,26 @@ include flow/report.mk
 include flow/handoff.mk
 include flow/mbist_top.mk
 include flow/ir_load.mk
-include flow/release.mk
 
-# Every level from a clean checkout to GDS, then sign-off and the own checks. Release 1.0's partition is
-# built first; its sign-off and simulations then run beside the rest of release 1.0 and the top's ECO, the
-# top's simulations beside the top's sign-off, and the checks that read the sign-off reports side by side.
-# The partition's own make runs with the release stamps held (-o), so that two makes never write them.
-# The top's synthesis of the release 1.1 RTL is the netlist that sign-off holds the ECO's netlist to.
+# Every level from a clean checkout to GDS, then sign-off and the own checks. The partition is built
+# first; its sign-off and simulations then run beside the top's build, the top's simulations beside the
+# top's sign-off, and the checks that read the sign-off reports side by side.
 SIGNOFF_CORES := 6
-PARTITION_CHECK_VARS := PARTITION_NETLIST=$(PARTITION_FINAL_DIR)/final.v PARTITION_CHAINS=$(PARTITION_FINAL_DIR)/scan_chains.txt
+PARTITION_CHECK_VARS := PARTITION_NETLIST=$(PARTITION_DIR)/final.v PARTITION_CHAINS=$(PARTITION_DIR)/scan_chains.txt
+RESET_FINAL_VARS := RESET_PATH_NETLISTS="$(PARTITION_DIR)/final.v $(TOP_DIR)/final.v"
 .PHONY: signoff
 signoff:
 	@mkdir -p build/signoff && rm -f build/signoff/own_checks.failed
-	$(MAKE) release-1.0-partition
+	$(MAKE) gds-partition views-partition
 	@echo "signoff: the partition's sign-off and simulations run beside the top's build, log in build/signoff/partition_stage.log"
 	@{ signoff run -j $(SIGNOFF_CORES) signoff/$(PARTITION).toml --out build/signoff/$(PARTITION); \
-	  $(MAKE) -k -o $(RELEASE_1_0_DIR)/partition.txt scan-sim-partition mbist-sim-partition reset-sim $(PARTITION_CHECK_VARS) || \
-	  echo "partition simulations" >> build/signoff/own_checks.failed; } > build/signoff/partition_stage.log 2>&1 & \
-	$(MAKE) release-1.0 && $(MAKE) synth-top gds-top views-top; status=$$?; wait; \
+	  $(MAKE) -k scan-sim-partition mbist-sim-partition reset-sim $(PARTITION_DIR)/final_vt.txt $(PARTITION_CHECK_VARS) || \
+	  echo "partition simulations or SLVT share" >> build/signoff/own_checks.failed; } > build/signoff/partition_stage.log 2>&1 & \
+	$(MAKE) synth-top gds-top views-top; status=$$?; wait; \
 	grep "SIGNOFF\|^make.*Error\|PASS\|FAIL" build/signoff/partition_stage.log; exit $$status
 	@echo "signoff: the top's simulations run beside its sign-off, log in build/signoff/top_simulations.log"
-	@{ $(MAKE) -k scan-sim-top mbist-sim-top view-ports instance-count $(PARTITION_CHECK_VARS) || \
-	  echo "scan-sim-top, mbist-sim-top, view-ports or instance-count" >> build/signoff/own_checks.failed; } \
+	@{ $(MAKE) -k scan-sim-top mbist-sim-top view-ports instance-count vt-final reset-paths $(PARTITION_CHECK_VARS) $(RESET_FINAL_VARS) || \
+	  echo "scan-sim-top, mbist-sim-top, view-ports, instance-count, vt-final or reset-paths" >> build/signoff/own_checks.failed; } \
 	  > build/signoff/top_simulations.log 2>&1 & \
 	signoff run -j $(SIGNOFF_CORES) signoff/$(TOP).toml --out build/signoff/$(TOP); wait; \
 	grep "PASS\|FAIL\|^make.*Error" build/signoff/top_simulations.log; true

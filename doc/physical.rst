@@ -323,11 +323,9 @@ views, so that flops at both levels see the same mean arrival. The trunk
 and branches are routed at double spacing and minimum width.
 
 Scan shift drives ``rst_n`` and ``presetn`` against their clocks, so the
-reset synchronizers' first stages have a removal check in that mode. The
-flow times those paths in its repair and pads the synchronizers' reset pins
-with buffers until they clear the margin: on the second and third passes, a chain of
-seven in front of each reset pin of the core clock's synchronizer and of
-four in front of each of the APB clock's, 22 in all.
+reset synchronizers' first flops have a hold check in that mode. The flow
+times those paths in its repair and pads them with buffers until they
+clear the margin.
 
 On the routed top, two ECO rounds repair hold and removal (margins 5 and
 8 ps) and slew and capacitance (margins 15% and 20%) on the routed wires'

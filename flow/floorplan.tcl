@@ -37,16 +37,14 @@ foreach inst [$block getInsts] {
 puts [format "floorplan: %d instances, cell area %.1f um2 (scan flops counted), macro area %.1f um2" \
   [llength [$block getInsts]] $cell_area $macro_area]
 
-# Size the core, rows snapped so that the north edge lies on the macros' pin grid
+# The core of the frozen outline, whose north edge lies on the macros' pin grid
 set site_width 0.054
 set row_height 0.27
 set margin 0.54
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {sqrt($core_target * $aspect_ratio)}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set row_count [expr {int(ceil($core_target / $core_width / $row_height))}]
-while {[expr {round(($margin + $row_count * $row_height) * 1000) % 48}] != 0} {
-  incr row_count
+set core_width [expr {$core_sites * $site_width}]
+set row_count $core_rows
+if {[expr {round(($margin + $row_count * $row_height) * 1000) % 48}] != 0} {
+  error "floorplan: the north edge of $row_count rows is off the macros' pin grid"
 }
 set core_height [expr {$row_count * $row_height}]
 set core_llx $margin
@@ -60,8 +58,8 @@ initialize_floorplan -site $site \
   -core_area [list $core_llx $core_lly $core_urx $core_ury]
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $bottom_signal_layer-$top_signal_layer
-puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, target utilization %.0f%%" \
-  $core_width $core_height $die_urx $die_ury [expr {$utilization * 100}]]
+puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
+  $core_width $core_height $die_urx $die_ury [expr {($cell_area + $macro_area) / ($core_width * $core_height) * 100}]]
 
 # Find the wheel macros by master and ingress index
 set macro_by_ingress [dict create]

@@ -65,7 +65,7 @@ $(HANDOFF_DIR)/$(1)/manifest.tsv: $(foreach view,$(1).gds $(1).lef $(foreach cor
 endef
 
 # The top places the partition by its hand-off view, so that its constraints are resolved on what is handed off
-$(eval $(call handoff_level,$(PARTITION),$(PARTITION_FINAL_DIR),partition,,))
+$(eval $(call handoff_level,$(PARTITION),$(PARTITION_DIR),partition,,))
 $(eval $(call handoff_level,$(TOP),$(TOP_DIR),top,$(HANDOFF_DIR)/$(PARTITION)/$(PARTITION)_SS.lib,--gds-cell $(PARTITION)))
 
 # Show that the manifest writer rejects a bad view: a small complete block first, then each fault alone

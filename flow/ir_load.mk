@@ -8,8 +8,8 @@ IR_LOAD_PARTITION_POWER := build/signoff/$(PARTITION)/power/instances.tsv
 IR_LOAD_TOP_POWER := build/signoff/$(TOP)/power/instances.tsv
 IR_LOAD_PARTITION_LIMITS := signoff/$(PARTITION).limits.toml
 IR_LOAD_TOP_LIMITS := signoff/$(TOP).limits.toml
-IR_LOAD_INPUTS := $(PARTITION_FINAL_DIR)/final.odb $(TOP_DIR)/final.odb $(IR_LOAD_PARTITION_POWER) $(IR_LOAD_TOP_POWER) \
-  $(TOP_START_DIR)/partition_landings.toml $(TOP_START_DIR)/power_sources.toml build/signoff/$(PARTITION)/report.json \
+IR_LOAD_INPUTS := $(PARTITION_DIR)/final.odb $(TOP_DIR)/final.odb $(IR_LOAD_PARTITION_POWER) $(IR_LOAD_TOP_POWER) \
+  $(TOP_DIR)/partition_landings.toml $(TOP_DIR)/power_sources.toml build/signoff/$(PARTITION)/report.json \
   build/signoff/$(TOP)/report.json $(IR_LOAD_PARTITION_LIMITS) $(IR_LOAD_TOP_LIMITS)
 
 .PHONY: ir-load ir-load-partition ir-load-top ir-load-inputs
@@ -40,10 +40,10 @@ define ir_load_level
 endef
 
 ir-load-partition: ir-load-inputs
-	$(call ir_load_level,partition,$(PARTITION_FINAL_DIR)/final.odb,$(IR_LOAD_PARTITION_POWER),$(TOP_START_DIR)/partition_landings.toml)
+	$(call ir_load_level,partition,$(PARTITION_DIR)/final.odb,$(IR_LOAD_PARTITION_POWER),$(TOP_DIR)/partition_landings.toml)
 
 ir-load-top: ir-load-inputs
-	$(call ir_load_level,top,$(TOP_DIR)/final.odb,$(IR_LOAD_TOP_POWER),$(TOP_START_DIR)/power_sources.toml,BLOCK_POWER_TSV=$(abspath $(IR_LOAD_PARTITION_POWER)))
+	$(call ir_load_level,top,$(TOP_DIR)/final.odb,$(IR_LOAD_TOP_POWER),$(TOP_DIR)/power_sources.toml,BLOCK_POWER_TSV=$(abspath $(IR_LOAD_PARTITION_POWER)))
 
 # Both levels: maps at the scale, the check against sign-off and the summed drop. Each map marks its
 # level's share of the limit, scaled like the power.

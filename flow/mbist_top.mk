@@ -1,7 +1,7 @@
 # Chip-level memory test
 
 MBIST_TOP_NETLIST ?= build/ecs_top/final.v
-MBIST_PARTITION_NETLIST ?= $(PARTITION_FINAL_DIR)/final.v
+MBIST_PARTITION_NETLIST ?= $(PARTITION_DIR)/final.v
 MBIST_TOP_DIR ?= build/checks/mbist_top
 MBIST_TOP_JOBS ?= 2
 

@@ -11,7 +11,7 @@ synth-units-top:
 
 # Count the placed instances of both levels' final databases by class and origin
 .PHONY: instance-count
-instance-count: $(PARTITION_FINAL_DIR)/final.odb $(TOP_DIR)/final.odb
+instance-count: $(PARTITION_DIR)/final.odb $(TOP_DIR)/final.odb
 	@for odb in $^; do \
 	  ODB=$$odb $(OPENROAD) scripts/instance_count.tcl 2>&1 | tee $$(dirname $$odb)/instance_count.log | grep "^instance_count"; \
 	  grep -q "^instance_count: done" $$(dirname $$odb)/instance_count.log || exit 1; done

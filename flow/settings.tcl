@@ -41,8 +41,10 @@ set abc_load_ff 3.9
 
 # Floorplan
 set site asap7sc7p5t
-set utilization 0.54
-set aspect_ratio 1.45
+# The partition's outline, frozen with the release 1.0 RTL: a die of 130.086 x 91.260 um, sized then at
+# 54% utilization and an aspect ratio of 1.45, and kept since
+set core_sites 2389
+set core_rows 334
 set channel_width 12.0
 set macro_halo 1.0
 set top_signal_layer M6

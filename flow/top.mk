@@ -21,7 +21,7 @@ endef
 # Partition abstract: the routed partition's own LEF view
 abstract-top: $(TOP_LEF)
 
-PARTITION_LEF_VIEW ?= $(PARTITION_FINAL_DIR)/$(PARTITION).lef
+PARTITION_LEF_VIEW ?= $(PARTITION_DIR)/$(PARTITION).lef
 $(TOP_LEF): $(PARTITION_LEF_VIEW)
 	@mkdir -p $(TOP_DIR)
 	cp $< $@

@@ -7,7 +7,7 @@ TOP_SDC ?= constraints/$(TOP)_func.sdc
 TOP_BACKEND_COMMON := $(OPENROAD_COMMON) flow/corners.tcl flow/top_backend.tcl
 
 # The routed partition's timing views, which also give its clock insertion delay
-PARTITION_VIEWS := $(PARTITION_FINAL_DIR)/$(PARTITION)_SS.lib $(PARTITION_FINAL_DIR)/$(PARTITION)_FF.lib
+PARTITION_VIEWS := $(PARTITION_DIR)/$(PARTITION)_SS.lib $(PARTITION_DIR)/$(PARTITION)_FF.lib
 
 .PHONY: cts-top route-top detail-route-top eco-top finish-top gds-top
 
@@ -15,7 +15,7 @@ PARTITION_VIEWS := $(PARTITION_FINAL_DIR)/$(PARTITION)_SS.lib $(PARTITION_FINAL_
 define top_backend_stage
 	@echo "flow: $(notdir $@)"
 	@/usr/bin/time -f "flow: $(notdir $@) took %e s" env OUT_DIR=$(TOP_DIR) NUM_CORES=$(or $(3),$(TOP_CORES)) SDC=$(TOP_SDC) $(4) \
-	  PARTITION_DIR=$(PARTITION_FINAL_DIR) QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-root \
+	  PARTITION_DIR=$(PARTITION_DIR) QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-root \
 	  $(OPENROAD) $(1) > $(TOP_DIR)/$(2).log 2>&1 || { tail -20 $(TOP_DIR)/$(2).log; exit 1; }
 	@grep "^flow\|^$(notdir $(basename $(1))):" $(TOP_DIR)/$(2).log || true
 endef
@@ -92,14 +92,14 @@ $(TOP_DIR)/route_eco2.png: $(TOP_DIR)/route_eco2.odb flow/top_picture.tcl
 	  $(OPENROAD) flow/top_picture.tcl > $(TOP_DIR)/picture_route.log 2>&1 || { tail -20 $(TOP_DIR)/picture_route.log; exit 1; }
 	@echo "flow: picture in $@"
 
-# Fill, final database, DEF, netlist and parasitics, after the destination enable ECO
+# Fill, final database, DEF, netlist and parasitics, after the second timing ECO round
 finish-top: $(TOP_DIR)/final.odb
 
-PARTITION_ALL_VIEWS := $(foreach corner,SS TT FF,$(PARTITION_FINAL_DIR)/$(PARTITION)_$(corner).lib)
-$(TOP_DIR)/finish.inputs: $(TOP_DIR)/eco_route.odb $(PARTITION_ALL_VIEWS) flow/top_finish.tcl $(TOP_BACKEND_COMMON) FORCE
+PARTITION_ALL_VIEWS := $(foreach corner,SS TT FF,$(PARTITION_DIR)/$(PARTITION)_$(corner).lib)
+$(TOP_DIR)/finish.inputs: $(TOP_DIR)/route_eco2.odb $(PARTITION_ALL_VIEWS) flow/top_finish.tcl $(TOP_BACKEND_COMMON) FORCE
 	$(stamp)
 $(TOP_DIR)/final.odb: $(TOP_DIR)/finish.inputs
-	$(call top_backend_stage,flow/top_finish.tcl,finish,,IN_ODB=$(TOP_DIR)/eco_route.odb)
+	$(call top_backend_stage,flow/top_finish.tcl,finish,,IN_ODB=$(TOP_DIR)/route_eco2.odb)
 
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb
 
@@ -107,7 +107,7 @@ $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.
 gds-top: $(TOP_DIR)/final.gds
 
 TOP_LEFS := $(PARTITION_LEFS) $(TOP_LEF)
-$(TOP_DIR)/gds.inputs: $(TOP_DIR)/final.def $(PARTITION_FINAL_DIR)/final.gds $(TOP_LEFS) flow/top_gds.py FORCE
+$(TOP_DIR)/gds.inputs: $(TOP_DIR)/final.def $(PARTITION_DIR)/final.gds $(TOP_LEFS) flow/top_gds.py FORCE
 	$(stamp)
 $(TOP_DIR)/final.gds: $(TOP_DIR)/gds.inputs
 	@echo "flow: $(notdir $@)"
@@ -118,7 +118,7 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/gds.inputs
 	  -rd seal_file= -rd out_file=$(TOP_DIR)/top_stream.gds -rd tech_file=$(TOP_DIR)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_DIR)/gds.log 2>&1 || { tail -20 $(TOP_DIR)/gds.log; rm -f $(TOP_DIR)/top_stream.gds; exit 1; }
 	@grep "ERROR\|WARNING" $(TOP_DIR)/gds.log || true
-	@$(KLAYOUT) -zz -rd top_gds=$(TOP_DIR)/top_stream.gds -rd partition_gds=$(PARTITION_FINAL_DIR)/final.gds \
+	@$(KLAYOUT) -zz -rd top_gds=$(TOP_DIR)/top_stream.gds -rd partition_gds=$(PARTITION_DIR)/final.gds \
 	  -rd out_gds=$(TOP_DIR)/final_merged.gds -r flow/top_gds.py >> $(TOP_DIR)/gds.log 2>&1 || { tail -20 $(TOP_DIR)/gds.log; exit 1; }
 	@grep "^top_gds" $(TOP_DIR)/gds.log
 	@mv $(TOP_DIR)/final_merged.gds $@
@@ -139,7 +139,7 @@ $(TOP_DIR)/$(TOP)_%.lib: $(TOP_DIR)/views.inputs
 define top_view_stage
 	@echo "flow: $(notdir $@)"
 	@/usr/bin/time -f "flow: $(notdir $@) took %e s" env OUT_DIR=$(TOP_DIR) SDC=$(CURDIR)/$(TOP_SDC) DESIGN=$(TOP) LEVEL=top VIEW=$(1) \
-	  PARTITION_DIR=$(PARTITION_FINAL_DIR) PARTITION=$(PARTITION) $(OPENROAD) flow/views.tcl > $(TOP_DIR)/views_$(1).log 2>&1 || \
+	  PARTITION_DIR=$(PARTITION_DIR) PARTITION=$(PARTITION) $(OPENROAD) flow/views.tcl > $(TOP_DIR)/views_$(1).log 2>&1 || \
 	  { tail -20 $(TOP_DIR)/views_$(1).log; exit 1; }
 	@grep "^flow\|^views_$(1):" $(TOP_DIR)/views_$(1).log || true
 endef

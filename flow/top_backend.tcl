@@ -115,8 +115,8 @@ proc legalize {tag stage} {
 
 # Read the flow's constraints with the reset ports' hold paths timed as scan shift drives them: the
 # functional mode cuts the hold paths from rst_n and presetn, while scan shift drives both against
-# their clocks (minimum delay 0 at the mean arrival), so that the removal checks at the reset
-# synchronizers need repair too. Writes the constraints that it reads to target.
+# their clocks (minimum delay 0 at the mean arrival), so that the hold checks at the reset
+# synchronizers' first flops need repair too. Writes the constraints that it reads to target.
 proc read_reset_timed_constraints {source target tag} {
   write_flow_constraints $source $target.flow
   set handle [open $target.flow]
@@ -147,10 +147,10 @@ proc read_reset_timed_constraints {source target tag} {
   }
 }
 
-# Delay the reset ports' paths into each pin that misses its hold or removal check by less than a margin:
-# put a buffer in front of the pin, at the pin, and repeat until every such pin clears the margin.
-# repair_timing's hold pass stalls on these pins, whose ports also feed the whole reset tree through the
-# scan bypass.
+# Delay the reset ports' paths into each pin that misses its hold check (or a removal check, where a
+# flop has an asynchronous reset) by less than a margin: put a buffer in front of the pin, at the pin,
+# and repeat until every such pin clears the margin. repair_timing's hold pass stalls on these pins,
+# whose ports also feed the whole reset tree through the scan bypass.
 proc pad_reset_paths {tag margin buffer_cell limit} {
   global sta_recovery_removal_checks_enabled
   set sta_recovery_removal_checks_enabled 1

@@ -33,8 +33,7 @@ foreach corner $corners {
 # Read the functional constraints (SDC) as the flow reads them, with the mode pins left free so that
 # the functional, scan shift and memory test paths are all timed. The functional mode cuts the hold
 # paths from rst_n and presetn, but scan shift drives both against their clocks (minimum delay 0 at the
-# mean arrival), so time those paths too. The first pass did not, and left the removal of rst_n at the
-# reset synchronizers unrepaired.
+# mean arrival), so time those paths too, which end at the reset synchronizers' first flops.
 set ::clock_tree_built 1
 read_reset_timed_constraints $::env(SDC) $out_dir/eco.sdc eco
 

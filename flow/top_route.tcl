@@ -73,7 +73,7 @@ report_corner_slack "top_route: before repair"
 # Slew and capacitance keep a margin, since the routed wires read up to 0.1 ns slower than these
 # estimates on the first pass. Hold keeps 20 ps, since on the first pass the routed and extracted wires
 # read up to 32 ps less hold slack at FF than the estimates here (+10 ps) on the same scan-in paths.
-# The reset synchronizers' removal from rst_n is padded first, since the hold pass stalls on it.
+# The reset synchronizers' hold from rst_n and presetn is padded first, since the hold pass stalls on it.
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 20 -repair_tns 100
 pad_reset_paths top_route 20 BUFx2_ASAP7_75t_R 16

@@ -12,8 +12,8 @@ if {$scan_enable eq "NULL"} {
   error "top_scan_swap: scan_en has no net"
 }
 
-# The reset synchronizers' own flops stay out of the chains: their asynchronous reset must act while
-# scan shifts, and no scan flop of the kit has one
+# The reset synchronizers' own flops stay out of the chains: test_mode passes each reset port around
+# them, so they hold nothing that scan test uses, and they keep their place as synchronizers
 set exempt_pattern {^u_(reset|preset)_sync\.}
 
 # Count each placement group's members, which the twin must keep: a flop that dropped out of its
