@@ -151,6 +151,10 @@ check-tests: $(PARTITION_DIR)/scan_stitch.odb
 	@ODB=tests/cases/no_such.odb $(OPENROAD) scripts/instance_count.tcl 2>&1 | \
 	  grep "^instance_count: FAIL tests/cases/no_such.odb does not exist" || { echo "check-tests: FAIL, accepted"; exit 1; }
 	@$(MAKE) --no-print-directory handoff-check-cases
+	@echo "check-tests: scan port check of a pclk chain whose ports have the clk budget"
+	@NETLISTS=tests/cases/scan_port_checks/two_chains.v TOP=tiny_scan SDC=tests/cases/scan_port_checks/core_budget.sdc MODE=shift \
+	  sta -no_init -exit scripts/scan_port_checks.tcl 2>&1 | \
+	  grep "^scan_port_checks: FAIL shift scan_in\[1\] has no hold check" || { echo "check-tests: FAIL, accepted"; exit 1; }
 	@echo "check-tests: reset path check of a synchronizer that clears its flops at once"
 	@NETLISTS=tests/cases/reset_paths/async_assert.v TOP=tiny_reset SDC=tests/cases/reset_paths/async_assert.sdc PORTS=rst_n \
 	  SYNCHRONIZERS=u_stage2 sta -no_init -exit scripts/reset_paths.tcl 2>&1 | \
@@ -188,6 +192,15 @@ reset-paths: $(RESET_PATH_NETLISTS) scripts/reset_paths.tcl
 	  NETLISTS="$(RESET_PATH_NETLISTS)" TOP=$(TOP) SDC=constraints/$(TOP)_$$mode.sdc PORTS="rst_n presetn" \
 	  SYNCHRONIZERS="u_reset_sync.reset_stage2* u_preset_sync.reset_stage2*" sta -no_init -exit scripts/reset_paths.tcl 2>&1 | \
 	  grep "^reset_paths" | sed "s/^/$$mode: /"; test $${PIPESTATUS[0]} -eq 0 || status=1; done; exit $$status
+
+# Every scan port that reaches a register keeps a setup and a hold check in each mode, on both levels'
+# final netlists linked flat
+.PHONY: scan-port-checks
+scan-port-checks: $(PARTITION_DIR)/final.v $(TOP_DIR)/final.v scripts/scan_port_checks.tcl
+	@status=0; for mode in func shift mbist; do \
+	  NETLISTS="$(PARTITION_DIR)/final.v $(TOP_DIR)/final.v" TOP=$(TOP) SDC=constraints/$(TOP)_$$mode.sdc MODE=$$mode \
+	  sta -no_init -exit scripts/scan_port_checks.tcl 2>&1 | grep "^scan_port_checks"; test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	done; exit $$status
 
 # SLVT share of both levels' final netlists, which are delivered
 .PHONY: vt-final
@@ -237,8 +250,9 @@ signoff:
 	$(MAKE) synth-top gds-top views-top; status=$$?; wait; \
 	grep "SIGNOFF\|^make.*Error\|PASS\|FAIL" build/signoff/partition_stage.log; exit $$status
 	@echo "signoff: the top's simulations run beside its sign-off, log in build/signoff/top_simulations.log"
-	@{ $(MAKE) -k scan-sim-top mbist-sim-top view-ports instance-count vt-final reset-paths $(PARTITION_CHECK_VARS) $(RESET_FINAL_VARS) || \
-	  echo "scan-sim-top, mbist-sim-top, view-ports, instance-count, vt-final or reset-paths" >> build/signoff/own_checks.failed; } \
+	@{ $(MAKE) -k scan-sim-top mbist-sim-top view-ports instance-count vt-final reset-paths scan-port-checks $(PARTITION_CHECK_VARS) \
+	  $(RESET_FINAL_VARS) || echo "scan-sim-top, mbist-sim-top, view-ports, instance-count, vt-final, reset-paths or scan-port-checks" \
+	  >> build/signoff/own_checks.failed; } \
 	  > build/signoff/top_simulations.log 2>&1 & \
 	signoff run -j $(SIGNOFF_CORES) signoff/$(TOP).toml --out build/signoff/$(TOP); wait; \
 	grep "PASS\|FAIL\|^make.*Error" build/signoff/top_simulations.log; true
