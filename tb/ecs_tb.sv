@@ -2399,6 +2399,24 @@ module ecs_tb;
       clear_all_backlogs();
       wait_cycles(300);
     end
+    // Heavy contention on every destination: all 64 ingresses backlogged to the eight destinations
+    // r, r + 8, ..., r + 56 at interval 1, two credits a cycle for each of them, so that every destination
+    // arbiter of every partition holds on losing heads at every pointer position
+    for (int r = 0; r < 8; r++) begin
+      int grants_before;
+      grants_before = grants_checked;
+      for (int g = 0; g < ports; g++) begin
+        for (int n = 0; n < 8; n++) push_update(g, r + 8 * ((g + n) % 8), 1'b1);
+      end
+      ingress_bound_on = 1'b1;
+      wait_updates_done(400);
+      wait_cycles(500);
+      ingress_bound_on = 1'b0;
+      progress($sformatf("destinations %0d, %0d, ..., %0d, each backlogged by all 64 ingresses: %0d grants", r, r + 8,
+                         r + 56, grants_checked - grants_before));
+      clear_all_backlogs();
+      wait_cycles(300);
+    end
     check(ingress_bound_checked > 0 && ingress_bound_worst <= INGRESS_BOUND,
           $sformatf("%0d grants within the ingress bound, the longest %0d edges from slot read (bound %0d)",
                     ingress_bound_checked, ingress_bound_worst, INGRESS_BOUND));
