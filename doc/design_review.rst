@@ -185,7 +185,7 @@ testbench runs are named as ``+test=NAME`` in the testbench.
        the next.
      - medium
      - The Interface document gives bounds from ``apb_pready``: no grant of
-       ``d`` after a clearing write, and a grant by P + 24 for every partition
+       ``d`` after a clearing write, and a grant by P + 16 for every partition
        that holds a credit after a setting write. Only the reference model
        gives the exact edge.
      - ``random`` runs (every bit cleared and set again in mid-traffic, with
@@ -213,7 +213,7 @@ testbench runs are named as ``+test=NAME`` in the testbench.
      - high
      - The destination arbiter's pointer stays on a requesting ingress
        until it is granted, and once that head's offer loses the arbiter
-       offers the head alone, which gives every ingress a grant within 360
+       offers the head alone, which gives every ingress a grant within 296
        edges of its slot read (Specification, the bound per ingress).
      - ``root_fairness`` run (the ingress bound sweep over four start
        cycles), which fails on the release 1.1 RTL, and the model

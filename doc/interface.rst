@@ -214,17 +214,19 @@ Write                  Bound
 =====================  ========================================================================
 clears bit ``d``       No ``grant_valid[d]`` at edge P or later, until a write sets the bit.
 sets bit ``d``         Every partition that holds a credit for ``d``, eligible at edge W and
-                       backlogged until it is granted, is granted ``d`` by edge P + 24.
+                       backlogged until it is granted, is granted ``d`` by edge P + 16.
 =====================  ========================================================================
 
 The numbers follow from the pipeline. P is at least W + 18, because
 W + 17 comes 19.99 ns after W. An offer captured at edge W is granted at
-W + 2, which is at least 16 edges before P. After a setting write, a
-partition that holds a credit loads an offer by W + 4, since a credit that
-loses is offered again within five edges, and then at least every fifth
-edge. Least-recently-granted order grants it within eight offers, and the
-grant leaves three edges after its offer is loaded, by
-W + 4 + 7 x 5 + 3 = W + 42, which is P + 24 at the latest. Grants of ``d``
+W + 2, which is at least 16 edges before P. While the destination is
+disabled every offer loses, so a partition that holds a credit offers
+round robin at every edge where an ingress is open, and holds on its head
+once the pointer has reached one, offering it every fourth edge. After a
+setting write it therefore loads an offer by W + 3 and then at least every
+fourth edge. Least-recently-granted order grants it within eight offers,
+and the grant leaves three edges after its offer is loaded, by
+W + 3 + 7 x 4 + 3 = W + 34, which is P + 16 at the latest. Grants of ``d``
 can start from W + 3, so they usually resume before ``apb_pready``.
 
 Where requests meet

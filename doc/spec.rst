@@ -234,58 +234,59 @@ the registered win is 1, and *has lost* when the same holds with the win 0.
 At every edge, with all terms taken from register values before the edge:
 
 * The arbiter is *holding* when the hold flag is set or the head's offer has
-  lost. Holding, it loads the head into the candidate register if the head
-  is open, and nothing otherwise. Not holding, it loads the first open
-  ingress at or after the pointer, in increasing order modulo 8. With
-  nothing to load the candidate register loads valid 0 and ingress 0.
+  lost. Holding, it loads the head into the candidate register when the
+  head's offer has lost, that is at the edge at which the loss acts, and
+  nothing otherwise. Not holding, it loads the first open ingress at or
+  after the pointer, in increasing order modulo 8. With nothing to load the
+  candidate register loads valid 0 and ingress 0.
 * The pointer steps to the next ingress, modulo 8, when the head's offer
-  has won, or when there is no head and some ingress requests. Otherwise it
-  stays.
+  has won or when there is no head. Otherwise it stays.
 * The hold flag takes the value: holding, a head exists and its offer has
   not won.
 
 So the pointer stays on a requesting ingress until that ingress's offer
-wins, and once the head's offer has lost, the arbiter offers the head alone
-until it wins or stops requesting. The history masks an ingress for four
-edges after its offer, so the pick for the edge at which a win acts never
-names the winner again, a credit is offered at most once before its result
-has acted, and a losing ingress is offered again five edges after its offer
-at the earliest, every fifth edge while the arbiter holds on it.
+wins, and once the head's offer has lost, the arbiter offers the head alone,
+again at the edge at which each loss acts, four edges after the offer, until
+it wins or stops requesting. The history masks an ingress for four edges
+after its offer, so the pick for the edge at which a win acts never names
+the winner again, a credit is offered at most once before its result has
+acted, and any other losing ingress is offered again by the round robin
+five edges after its offer at the earliest.
 
 **The bound per ingress.** Count edges as in the pipeline of a credit, from
 its slot read at edge 0, so that the credit is eligible from edge 1. An
 ingress whose credit is read at edge 0, that keeps its backlog set and
 whose destination stays enabled, is granted at the grant output by edge
-360. The root arbiter's order bounds the wait of a partition (Root
+296. The root arbiter's order bounds the wait of a partition (Root
 arbiter); the pointer and the hold flag carry that bound to each ingress:
 
-1. *A head is granted within 44 edges.* Let an ingress be the head from
+1. *A head is granted within 36 edges.* Let an ingress be the head from
    the cycle after edge ``c`` and keep requesting. It is at the pointer, so
-   whenever it is open it is the arbiter's pick, holding or not. Let ``t``
-   be its first offer whose result acts after edge ``c``: an offer still in
-   the history at ``c``, or the offer at ``c + 1``, so
+   whenever it is open and the arbiter does not hold, it is the arbiter's
+   pick. Let ``t`` be its first offer whose result acts after edge ``c``:
+   an offer still in the history at ``c``, or the offer at ``c + 1``, so
    ``c - 3 <= t <= c + 1``. If that offer wins, the grant leaves at
-   ``t + 3``. If it loses, the arbiter holds from the pick at ``t + 4`` and
-   offers the head alone at ``t + 5``, ``t + 10``, and so on. Every other
-   offer of this arbiter was loaded by ``t + 3``, and its result reached
-   the root's grant register by ``t + 5``, before the head's offer at
-   ``t + 5`` reaches it at ``t + 7``. From then on this partition is not
-   granted ``d`` except through the head, so no partition moves ahead of it
-   in the root's order, and each loss of the head moves the winner, which
-   was ahead, behind it. At most seven partitions are ahead, so the eighth
-   offer of the hold, at ``t + 40`` at the latest, wins, and its grant
-   leaves at ``t + 43 <= c + 44``. Its win acts at ``t + 44 <= c + 45``,
-   where the pointer steps on.
-2. *The pointer reaches the ingress within 315 edges.* From edge 1 the
-   ingress requests, so the pointer cannot pass it: the pointer steps past
-   a position only when nothing there requests or when the head there has
+   ``t + 3``. If it loses, the arbiter holds from the edge ``t + 4`` at
+   which the loss acts, and offers the head alone at ``t + 4``, ``t + 8``,
+   and so on. Every other offer of this arbiter was loaded by ``t + 3``,
+   and its result reached the root's grant register by ``t + 5``, before
+   the head's offer at ``t + 4`` reaches it at ``t + 6``. From then on this
+   partition is not granted ``d`` except through the head, so no partition
+   moves ahead of it in the root's order, and each loss of the head moves
+   the winner, which was ahead, behind it. At most seven partitions are
+   ahead, so the eighth offer of the hold, at ``t + 32`` at the latest,
+   wins, and its grant leaves at ``t + 35 <= c + 36``. Its win acts at
+   ``t + 36 <= c + 37``, where the pointer steps on.
+2. *The pointer reaches the ingress by edge 260.* From edge 1 the ingress
+   requests, so the pointer cannot pass it: the pointer steps past a
+   position only when nothing there requests or when the head there has
    won. At most seven positions lie from the pointer up to the ingress. The
    pointer leaves a position that holds no head one edge after it arrives,
-   and one that holds a head by 45 edges after the head's tenure began (1),
-   which for the position that it holds at edge 1 is by edge 46. So it
-   reaches the ingress by edge ``1 + 7 x 45 = 316``.
+   and one that holds a head by 37 edges after the head's tenure began
+   (1), which for the position that it holds at edge 1 is by edge 38. So it
+   reaches the ingress by edge ``1 + 7 x 37 = 260``.
 3. The ingress is then the head, and (1) gives its grant by edge
-   ``316 + 44 = 360``.
+   ``260 + 36 = 296``.
 
 A destination disabled by its enable bit loads no offer at the root, so the
 bound counts from the later of the slot read and the edge at which the bit
@@ -411,7 +412,7 @@ grant and no win follow, and the age matrix holds its order.
 The partitions see an ordinary loss. The offer's history entry expires
 after four edges, the credit stays eligible and in flight, and the
 destination arbiter offers it again: a head whose offer has lost is held
-and offered alone every fifth edge. No credit is lost or duplicated, and an ingress
+and offered alone every fourth edge. No credit is lost or duplicated, and an ingress
 still holds at most one credit per destination. The ingress's other
 destinations are picked as before, because the picker skips a destination
 that has a credit in flight. A backlog clear while the destination is

@@ -68,8 +68,10 @@ Run                    What it shows
                        after a core reset and the boot sequence each time, ingresses 17, 20,
                        23, 32 and 34 to 38 backlogged to destination 62 at interval 1, the
                        updates presented in one cycle with ``k mod 4`` = 3, 0, 1 and 2, and
-                       held for 4,000 cycles: every grant within 360 edges of its slot read,
-                       and no contender's credit older than that at the end (F1)
+                       held for 4,000 cycles: every grant within 296 edges of its slot read,
+                       and no contender's credit older than that at the end (F1); then all 64
+                       ingresses backlogged to eight destinations at a time, 500 cycles for
+                       each group of eight, with every grant held to the same bound
 ``random`` (2 seeds)   Random updates, feedback and APB traffic against the model. Groups of 16
                        destinations are disabled and enabled again in mid-traffic until every
                        bit has been cleared and set, with ``apb_pready`` in each quarter of the
@@ -200,9 +202,10 @@ Not tested
   override the partition's parameter.
 * The fairness bound of eight offers is asserted but never reached, since
   five competing partitions make partition 0 wait two offers at most.
-* The bound per ingress of 360 edges is far from reached: in the sweep of
-  nine contenders the longest wait was 20 edges from slot read to grant.
-  The derivation in the specification, not a run, is what shows the bound.
+* The bound per ingress of 296 edges is not reached: the longest wait from
+  slot read to grant was 144 edges, with all 64 ingresses on eight
+  destinations. The derivation in the specification, not a run, is what
+  shows the bound.
 * APB writes of rate registers during traffic: the design applies them a
   few cycles before the bridge answers, so the testbench writes them only
   while no ingress is backlogged.
@@ -220,12 +223,13 @@ Not tested
   every enable write acted 23 or 24 edges before the first ``clk`` edge that
   saw ``apb_pready`` (68 writes in the two ``random`` runs). The testbench
   asserts 18 to 26 edges, and the bounds use only the lower end.
-* The bound of P + 24 for a held credit after a setting write is not
-  approached. Every held credit was granted before P, the latest three
-  edges before it (``reset_core``, four partitions on one destination at
-  interval 127).
+* The bound of P + 16 for a held credit after a setting write is not
+  reached. The latest held credit was granted at P + 2 (``root_fairness``,
+  seven partitions ahead of partition 0); in the other runs every held
+  credit was granted before P.
 * The eight-offer bound after an enable is not reached either: with seven
-  partitions ahead of it, partition 0 waited three offers at most.
+  partitions ahead of it, partition 0 was granted within its sixth offer at
+  most, counting offers as they fit at four edges apart.
 * The enable write in the first cycle after a core reset ended with
   ``apb_pslverr`` in every run, because the bridge still saw the reset, so
   its performed outcome is covered by the testbench's rule but not by a run.

@@ -441,9 +441,12 @@ module ecs_model #(
           head_won = head_found && oldest_valid && oldest == head && win_input[p][d];
           head_lost = head_found && oldest_valid && oldest == head && !win_input[p][d];
           holding = arbiter_hold[p][d] | head_lost;
-          // While the head's offer has lost, only the head is offered
-          if (holding) request = request & (8'd1 << head);
-          if (request == 0) begin
+          // While the head's offer has lost, only the head is offered, at each edge at which its loss acts
+          if (holding) begin
+            offer_valid[p][d] = head_lost;
+            offer_ingress[p][d] = head_lost ? head : 3'd0;
+            if (head_lost) new_history[p * 8 + int'(head)][d] = 1'b1;
+          end else if (request == 0) begin
             offer_valid[p][d] = 1'b0;
             offer_ingress[p][d] = '0;
           end else begin
@@ -454,8 +457,8 @@ module ecs_model #(
             offer_ingress[p][d] = chosen;
             new_history[p * 8 + int'(chosen)][d] = 1'b1;
           end
-          // The pointer stays on a requesting head until its offer wins, else steps on while any ingress requests
-          if (requesting != 0 && (head_won || !head_found)) arbiter_pointer[p][d] = head + 3'd1;
+          // The pointer stays on a requesting head until its offer wins, else steps on
+          if (head_won || !head_found) arbiter_pointer[p][d] = head + 3'd1;
           arbiter_hold[p][d] = holding & head_found & ~head_won;
         end
       end

@@ -25,7 +25,6 @@ module ecs_dest_arbiter (
   logic [7:0]      open_upper;
   logic [7:0]      first_upper;
   logic [7:0]      first_any;
-  logic [7:0]      rotate_pick;
   logic [7:0]      pick_onehot;
   logic [2:0]      pick_index;
   logic            pick_found;
@@ -43,8 +42,8 @@ module ecs_dest_arbiter (
   assign head_won = head_requests & oldest_is_head & win_q;
   assign head_lost = head_requests & oldest_is_head & ~win_q;
 
-  // While the head's offer has lost, offer the head alone; otherwise pick round robin
-  // from the pointer
+  // Pick round robin from the pointer. While the head's offer has lost, offer the head
+  // alone, again at each edge at which its offer's loss acts.
   assign holding = hold | head_lost;
   assign open = request & ~on_offer;
   assign open_upper = open & (8'hFF << pointer);
@@ -52,8 +51,7 @@ module ecs_dest_arbiter (
                      & ~(open_upper << 4) & ~(open_upper << 5) & ~(open_upper << 6) & ~(open_upper << 7);
   assign first_any = open & ~(open << 1) & ~(open << 2) & ~(open << 3)
                    & ~(open << 4) & ~(open << 5) & ~(open << 6) & ~(open << 7);
-  assign rotate_pick = (|open_upper) ? first_upper : first_any;
-  assign pick_onehot = holding ? (open & (8'd1 << pointer)) : rotate_pick;
+  assign pick_onehot = (|open_upper) ? first_upper : first_any;
   assign pick_found = |pick_onehot;
 
   assign pick_index[0] = |(pick_onehot & 8'hAA);
@@ -67,8 +65,8 @@ module ecs_dest_arbiter (
       cand_ingress <= '0;
       history_valid <= '0;
     end else begin
-      cand_valid <= pick_found;
-      cand_ingress <= pick_index;
+      cand_valid <= holding ? head_lost : pick_found;
+      cand_ingress <= holding ? (pointer & {3{head_lost}}) : pick_index;
       history_valid <= {history_valid[2:1], cand_valid};
     end
   end
@@ -78,13 +76,13 @@ module ecs_dest_arbiter (
   end
 
   // The pointer stays on a requesting head until its offer wins, and otherwise steps to
-  // the next ingress while any ingress requests
+  // the next ingress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pointer <= '0;
       hold <= 1'b0;
     end else begin
-      if (|request & (head_won | ~head_requests)) pointer <= pointer + 3'd1;
+      if (head_won | ~head_requests) pointer <= pointer + 3'd1;
       hold <= holding & head_requests & ~head_won;
     end
   end

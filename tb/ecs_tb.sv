@@ -42,25 +42,26 @@ module ecs_tb;
     return 2 * longint'(interval) + (interval % 2 == 0 ? 12 : 10);
   endfunction
 
-  // A lone credit that wins its first offer is granted five edges after its slot read. A losing offer is
-  // masked by the four-entry history and offered again five edges after it was loaded.
+  // A lone credit that wins its first offer is granted five edges after its slot read. A lone credit is its
+  // arbiter's head, so a losing offer of it is offered again at the edge at which its loss acts, four edges
+  // after it was loaded.
   localparam longint READ_TO_GRANT = 5;
-  localparam longint OFFER_PERIOD = 5;
+  localparam longint OFFER_PERIOD = 4;
   localparam longint FAIRNESS_OFFERS = 8;
 
   // An ingress that stays backlogged to an enabled destination is granted within INGRESS_BOUND edges of its
   // credit's slot read (specification, Destination arbiter, the bound per ingress): at most seven other
-  // heads before it, each granted within 45 edges of becoming head, then its own grant within 44.
-  localparam longint INGRESS_BOUND = 360;
+  // heads before it, each left by the pointer within 37 edges of becoming head, then its own grant within 36.
+  localparam longint INGRESS_BOUND = 296;
 
   // An enable write acts at core edge W. Its acknowledge crosses two pclk flops and the bridge's answer
   // register, so apb_pready rises 20 to 30 ns after W, and the first clk edge that sees it, P, lies 18 to 26
   // edges after W. An offer captured at W is granted at W + 2, so no grant follows P of a clearing write.
-  // After a setting write, a partition that holds a credit offers by W + 4 and then at least every fifth
-  // edge, and wins within eight offers, so its grant leaves by W + 42, which is P + 24 at the latest.
+  // After a setting write, a partition that holds a credit offers by W + 3 and then at least every fourth
+  // edge, and wins within eight offers, so its grant leaves by W + 34, which is P + 16 at the latest.
   localparam longint ANSWER_MIN = 18;
   localparam longint ANSWER_MAX = 26;
-  localparam longint ENABLE_BOUND = 24;
+  localparam longint ENABLE_BOUND = 16;
 
   // A destination is held disabled this long before its held credits are counted on: a lap at interval 127
   // with the picker, lookup and insert in front of it.
@@ -2186,12 +2187,12 @@ module ecs_tb;
   endtask
 
   // A backlog clear while the destination is disabled drops the held credit, also when the clear meets its
-  // offer, whose result is a loss. The credit is offered every fifth edge from two edges after its slot read,
-  // and the clear is accepted at each of the five positions against that rotation.
+  // offer, whose result is a loss. The credit is offered every fourth edge from two edges after its slot read,
+  // and the clear is accepted at each of the four positions against that rotation.
   task automatic clear_while_disabled(input int set_to_grant);
     int g;
     g = 13;
-    for (int position = 0; position < 5; position++) begin
+    for (int position = 0; position < OFFER_PERIOD; position++) begin
       int d;
       int total;
       int waited;
@@ -2472,7 +2473,9 @@ module ecs_tb;
         waited++;
       end
 
-      // the grant must come at an offer edge, by the eighth offer
+      // the grant must come by the eighth offer. Offers of one credit lie at least four edges apart, so the
+      // count of offers that fit between the first, two edges after the slot read, and the one that won,
+      // three edges before the grant, bounds the offers made
       grant_edge = last_grant[g][destination];
       read_cycle = model.slot_read_cycle(g, destination);
       wait_edges = grant_edge - read_cycle;
@@ -2483,8 +2486,8 @@ module ecs_tb;
                               read_cycle, waited, FAIRNESS_OFFERS));
       end else begin
         check(grant_total[g][destination] == previous_grants + 1 && read_cycle >= 0 && wait_edges >= READ_TO_GRANT
-              && (wait_edges - READ_TO_GRANT) % OFFER_PERIOD == 0 && offers <= FAIRNESS_OFFERS,
-              $sformatf("partition 0 ingress %0d: slot read at %0d, granted at %0d, at offer %0d (bound %0d)", g,
+              && offers <= FAIRNESS_OFFERS,
+              $sformatf("partition 0 ingress %0d: slot read at %0d, granted at %0d, within offer %0d (bound %0d)", g,
                         read_cycle, grant_edge, offers, FAIRNESS_OFFERS));
       end
 
@@ -2551,13 +2554,14 @@ module ecs_tb;
         waited++;
       end
       grant_edge = held_granted_at;
-      first_offer = read_edge + 2;
-      while (first_offer < write_edge) first_offer += OFFER_PERIOD;
+      // the offers loaded at or after the enable's edge lie at least four edges apart, the first at or
+      // after it, so their count up to the winning one, three edges before the grant, is bounded so
+      first_offer = write_edge;
       offers = (grant_edge - 3 - first_offer) / OFFER_PERIOD + 1;
       if (offers > worst) worst = int'(offers);
-      check(grant_total[g][destination] > total && read_edge < write_edge && grant_edge > first_offer
-            && (grant_edge - 3 - first_offer) % OFFER_PERIOD == 0 && offers <= FAIRNESS_OFFERS,
-            $sformatf("ingress %0d: slot read at %0d, enable at %0d, first offer after it at %0d, granted at %0d, offer %0d (bound %0d)",
+      check(grant_total[g][destination] > total && read_edge < write_edge && grant_edge - 3 >= first_offer
+            && offers <= FAIRNESS_OFFERS,
+            $sformatf("ingress %0d: slot read at %0d, enable at %0d, counting offers from %0d, granted at %0d, within offer %0d (bound %0d)",
                       g, read_edge, write_edge, first_offer, grant_edge, offers, FAIRNESS_OFFERS));
 
       push_update(g, destination, 1'b0);
