@@ -24,10 +24,11 @@ set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.10
 
 # Route, keeping the result where it overflows so that the congestion map can be read. Rip-up stops
-# after ten rounds, each about two minutes on this die, where the default of fifty would keep a
-# congested floorplan's map back for over an hour.
+# after forty rounds: ten left one track over in one gcell at the root region's south-east corner on
+# this layout, where the eastern candidate buses enter the spine, and forty cleared it in 2.4 minutes
+# for the whole route; an early congested floorplan took about two minutes a round.
 file delete $out_dir/congestion.rpt $out_dir/congestion_repair.rpt
-global_route -congestion_report_file $out_dir/congestion.rpt -allow_congestion -verbose -congestion_iterations 10
+global_route -congestion_report_file $out_dir/congestion.rpt -allow_congestion -verbose -congestion_iterations 40
 
 # Draw the congestion map over the placement, without the supply straps
 save_image -width 2400 \

@@ -3,6 +3,9 @@
 # Targets of the floorplan and scan plan; the tolerance covers taps and port buffers
 set target_utilization 0.54
 set utilization_tolerance 0.02
+# The core of the outline frozen with the release 1.0 RTL, which the flow keeps
+set target_core_sites 2389
+set target_core_rows 334
 set target_top_layer M6
 set target_chains 9
 set target_chain_length 500
@@ -38,7 +41,8 @@ proc um {value} {
 }
 
 # Flow settings against the targets
-foreach {name value target} [list utilization $utilization $target_utilization top_signal_layer $top_signal_layer $target_top_layer \
+foreach {name value target} [list core_sites $core_sites $target_core_sites core_rows $core_rows $target_core_rows \
+    top_signal_layer $top_signal_layer $target_top_layer \
     scan_chains $scan_chains $target_chains scan_max_length $scan_max_length $target_chain_length \
     channel_width $channel_width $target_channel macro_halo $macro_halo $target_halo] {
   if {$value != $target} {
