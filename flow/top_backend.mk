@@ -1,8 +1,10 @@
 # Top back end, included by the Makefile after the top's and the partition's rules
 
 TOP_CORES ?= 4
-# Threads of the detailed route, pinned so that it repeats exactly
-TOP_ROUTE_CORES ?= 8
+# Threads of the detailed route and the ECO rounds, pinned so that they repeat exactly. Twelve of the
+# machine's fifteen cores: in make signoff the partition's sign-off, beside the top's build, ends before
+# the top's global route does.
+TOP_ROUTE_CORES ?= 12
 TOP_SDC ?= constraints/$(TOP)_func.sdc
 TOP_BACKEND_COMMON := $(OPENROAD_COMMON) flow/corners.tcl flow/top_backend.tcl
 
