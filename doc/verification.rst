@@ -79,17 +79,18 @@ Run                    What it shows
                        out of the other traffic) must not lose or double a credit (E2)
 =====================  ===========================================================================
 
-The twelve runs take 15 to 20 s together on the RTL; the ingress bound
-sweep adds about 17,000 cycles to ``root_fairness``.
+The twelve runs take about 15 s together on the RTL (14.8 s in the last
+bench run of this commit, of which ``root_fairness``, with its ingress
+bound sweep and contention phase, took 3.1 s).
 
 Planted faults
 --------------
 
 Each of these design faults, written as a patch that the sign-off run
 applies to a copy of the project, makes the testbench fail
-(``signoff run --only faults``, 6 of 6 in release 1.0 and again with the
-destination enable). Release 1.1 moved the lines of two patches, which were
-refreshed with the same fault, and adds the enable reset fault of row E1.
+(``signoff run --only faults``, 7 of 7 on this commit's RTL). The
+arbiter's mend moved the lines of two patches, which were refreshed with
+the same faults.
 
 ==================================  ====================================================
 Fault                               Caught by
@@ -107,36 +108,30 @@ Mutants
 -------
 
 ``signoff`` draws mutants from the RTL and requires the testbench to catch
-26 of 30 over all modules and 14 of 20 in control logic. The last runs
-caught 28 of 30 and 19 of 20 at the top, and 30 of 30 and 20 of 20 in the
-partition. The runs of release 1.1 with the destination enable
-(``signoff run --only design,bench,mutants,coverage`` at both levels) give
-the same counts and the same three survivors at the top. The draw at the
-top took one mutant from the new logic (the write strobe of
-``DEST_ENABLE_HI`` inverted), and the testbench caught it. Three survivors
-remain at the top. By reasoning, and not by
-proof, none of them can be seen at a port: one only re-sets an MBIST fail
-flag that is already set, and two act only while the refresh lane fills
-after a reset, where the refresh sweep rewrites every table entry before
-the wheel sweep ends and any lookup happens.
+26 of 30 over all modules and 14 of 20 in control logic. On this commit's
+RTL (``signoff run --only lock,design,bench,mutants,coverage,faults`` of
+the top, ``--only lock,design,bench,mutants,coverage`` of the partition)
+the top's draw caught 28 of 30 and 20 of 20, and the partition's 30 of 30
+and 20 of 20. An earlier form of the arbiter's mend left a survivor in its
+hold pick, which the contention phase of ``root_fairness`` was added to
+catch. Two survivors remain at the top. By reasoning, and not by proof,
+neither can be seen at a port: one only re-sets an MBIST fail flag that is
+already set, and the other acts only while the refresh lane fills after a
+reset, where the refresh sweep rewrites every table entry before the wheel
+sweep ends and any lookup happens.
 
 Coverage and RTL freeze
 -----------------------
 
 ``signoff`` measures coverage of the RTL by the testbench: 100% of lines
-and 100% of branches at both levels. In release 1.0 that was 430 lines and
-171 branches at the top, in the partition's second-pass run and the top's
-first and second whole runs. With the destination enable it is 442 lines
-and 177 branches at the top, the new logic included, and 201 lines and 88
-branches in the partition (``signoff run --only
-design,bench,mutants,coverage`` of each level).
+and 100% of branches at both levels, 440 lines and 180 branches at the top
+and 203 lines and 93 branches in the partition on this commit's RTL.
 
-The RTL of release 1.0 is frozen at commit 3a14b22, the last that changed
-``rtl/``; those runs called for no RTL change. A later RTL change needs a
-reason from a report, a review or a failing test. Release 1.1 changes it by
-a change request, the destination enable of the change plan: ``ecs_regs``,
-``ecs_root_arbiter`` and ``ecs_top``. The partition's RTL is unchanged, and
-its release 1.0 layout is reused as it is.
+The RTL of release 1.0 was frozen at commit 3a14b22. Release 1.1 changed
+``ecs_regs``, ``ecs_root_arbiter`` and ``ecs_top`` by a change request (the
+destination enable). This commit changes ``ecs_dest_arbiter`` and
+``ecs_reset_sync`` for the faults of rows F1 and F2, each shown by a
+failing test, and both levels are laid out again from it.
 
 Own checks
 ----------
