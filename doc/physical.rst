@@ -14,17 +14,21 @@ Partition
 Size
 ~~~~
 
-The first synthesis at two lookup ports (``make synth-partition``) gives
-31,626 cells of 3,634 um2, with 2,247 um2 of wheel macros. Scan flops, taps
-and placement buffers add about 6% of area, so the core is sized from the
-synthesized area to reach 54% utilization of cells, taps and macros after
-placement. The core is 129.006 x 90.180 um inside a die of 130.086 x
-91.260 um, with its long edge facing the spine. The placed run
-(``make place-partition``) measures 54.1%.
+The first synthesis at two lookup ports gave 31,626 cells of 3,634 um2,
+with 2,247 um2 of wheel macros. Scan flops, taps and placement buffers add
+about 6% of area, so the core was sized from that synthesized area to
+reach 54% utilization of cells, taps and macros after placement: 129.006 x
+90.180 um (2,389 sites by 334 rows) inside a die of 130.086 x 91.260 um,
+with its long edge facing the spine. That run's placement measured 54.1%.
 
-Both outlines are frozen with the RTL of release 1.0 at commit 3a14b22.
-Release 1.1 changes the top's RTL by a change request (destination
-enable) and keeps both outlines. The partition's
+Both outlines are frozen with the RTL of release 1.0 at commit 3a14b22, and
+the floorplan takes the partition's core from the settings. The arbiter's
+mend of row F1 (Design review) grows the partition's synthesis
+(``make synth-partition``) to 33,683 cells of 3,814 um2, and the placed
+run (``make place-partition``) measures 55.7% at the same outline, within
+the floorplan check's 54% +/- 2 points. Release 1.1 changed the top's RTL
+by a change request (destination enable) and kept both outlines. The
+partition's
 die of 130.086 x 91.260 um (11,872 um2) and the top's die of 557.3 x
 245.7 um (136,937 um2) are held by the sign-off goals ``die_area_um2``,
 at most 11,900 um2 for the partition and 137,300 um2 for the top. A change

@@ -35,11 +35,37 @@ puts "cts: [llength $macro_clock_pins] macro clock pins taken off the tree"
 set clock_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -buf_list $clock_buffer -sink_clustering_enable -repair_clock_nets
 
-# Find the leaf buffers, which drive registers or clock gates
+# Whether a clock buffer's input comes from the clock port through buffers alone, and not through a
+# clock gate: only such a buffer may feed a macro, whose clock must not stop with a gate's enable
+proc ungated {inst} {
+  set net [[$inst findITerm A] getNet]
+  for {set step 0} {$step < 64} {incr step} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] isSequential] || [string match ICG* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+# Find the leaf buffers of the ungated tree, which drive registers or clock gates
 proc leaf_buffers {block} {
   set leaves {}
   foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} {
+    if {![string match clkbuf* [$inst getName]] || ![ungated $inst]} {
       continue
     }
     set output [[$inst findITerm Y] getNet]

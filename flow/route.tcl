@@ -21,7 +21,9 @@ estimate_parasitics -global_routing
 report_corner_slack "route: global route"
 
 # Repair slew and capacitance on the routed wires, with margins for the extracted parasitics that
-# sign-off reads, then timing with the same margins as the tree
+# sign-off reads, then timing with the same margins as the tree. The slew margin is 25%: at 15%, ten
+# pins of INVx1-driven long nets read up to 334 ps on the extracted wires of the arbiter's first
+# layout, against 320 ps, where the global route's estimate had kept them under 272 ps.
 proc reroute_changed {} {
   global_route -start_incremental
   detailed_placement
@@ -30,7 +32,7 @@ proc reroute_changed {} {
 }
 set setup_margin 20
 set hold_margin 10
-repair_design -slew_margin 15 -cap_margin 10
+repair_design -slew_margin 25 -cap_margin 10
 reroute_changed
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
