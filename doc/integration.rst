@@ -294,32 +294,31 @@ inserts. The design's
 added by the ECO) stand against the estimate of about 232,000
 (8 x 27,000 + 16,000).
 
-Release 1.1
------------
+This design against release 1.1
+-------------------------------
 
-Release 1.1 changes only the top. The partition's views are the release
-1.0 files, rebuilt from commit ec513c1 and equal to its record by checksum
-(``make release-1.0``), so a chip team that holds them need not take them
-again. The top's views are all new:
+Both levels are laid out anew from this commit's RTL, so every view of
+both levels is new: netlists, DEFs, databases, GDS, SPEF, abstracts and
+timing views. What a chip team sees change:
 
-- ``ID`` reads 0x0EC5_0110, and the two enable registers are added at
-  0x030 and 0x034. Every destination is disabled after a core reset, so
-  software that does not write the enables gets no grant at all.
-- The top's netlist, DEF, database, GDS and SPEF hold the ECO: 64 enable
-  flops, their two clock gates and decode, a gate at each root arbiter,
-  223 repeaters on the enables and 342 spare cells in 18 groups along the
-  spine's centre line (inverters, buffers, NAND, NOR, AND, OR, AOI, OAI,
-  AO22, XOR and a scan flop, inputs tied low), which a later metal-only
-  change can use. The partition has no spare cells.
-- Ports, pins, pin order, the outline and the place of every release 1.0
-  cell are unchanged, which sign-off's frozen check holds. Every signal
-  wire of the top was laid again, so its timing views and SPEF differ
-  throughout, and the ``clk`` insertion is longer (table above).
-- Besides the enable logic, the ECO put 7 buffers on the two release 1.0
-  nets nearest the slew limit (the ``test_mode`` net to the root clock
-  gates and one root flop's scan output) and one hold buffer on a root
-  flop's scan input.
-- The scan chains 72 to 78 are longer, as above.
+- The partition's ports, pins, pin order and outline are those of release
+  1.0 and 1.1; so are the top's ports and outline. The top's pins are
+  placed by the same floorplan script.
+- Grants: an ingress that loses under contention is granted within 296
+  edges of its slot read (Specification, Destination arbiter). The cycle
+  behaviour differs from release 1.1 wherever a destination arbiter holds
+  on a losing ingress.
+- Resets: both resets are asserted through their synchronizers on clock
+  edges. ``grant_valid`` is 0 from the third ``clk`` edge after ``rst_n``
+  falls, ``ing_ready`` falls at the fourth, and the APB outputs are 0 from
+  the third ``pclk`` edge after ``presetn`` falls (Interface, Resets).
+  Both clocks must run while a reset is held.
+- ``scan_in[85]`` and ``scan_out[85]`` are timed against ``pclk`` (Port
+  budgets above).
+- ``ID`` still reads 0x0EC5_0110, the value of release 1.1; the register
+  map is unchanged.
+- Neither level has spare cells: release 1.1's 342 spare cells came with
+  its ECO, which this layout does not use.
 
 Known weaknesses
 ----------------

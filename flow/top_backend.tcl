@@ -167,8 +167,8 @@ proc pad_reset_paths {tag margin buffer_cell limit} {
     foreach path $paths {
       set pin [get_property $path endpoint]
       set name [get_full_name $pin]
-      set iterm [$block findITerm $name]
-      if {$iterm eq "NULL"} {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "" || $iterm eq "NULL"} {
         error "$tag: reset path ends at $name, which is not an instance pin"
       }
       lassign [$iterm getAvgXY] found x y

@@ -97,3 +97,39 @@ This RTL:
 The two ends of each port are its synchronizer's first flop and the
 ``test_mode`` bypass multiplexer, which the functional mode's case
 analysis holds.
+
+The partition's layouts
+-----------------------
+
+All three layouts keep the frozen outline (130.086 x 91.260 um) and were
+made with ``make gds-partition views-partition``; sign-off figures are
+``signoff run`` of the partition on each.
+
+=====================================  =========  =======  ==========  ========================================
+Layout                                 Setup SS   Hold FF  Cell area   Sign-off
+=====================================  =========  =======  ==========  ========================================
+Second form of the mend (56.6% util.)  +43.6 ps   +7.4 ps  4,620.8     FAIL on record alone (28 passed): the
+                                                                       figures moved from release 1.1's
+Kept form, first layout (55.7%)        +45.3 ps   +6.3 ps  4,510.9     FAIL: gatesim, equiv, rtl, power, ir,
+                                                                       electrical
+Kept form, clock feed and slew mended  @@P3@@
+=====================================  =========  =======  ==========  ========================================
+
+The first layout of the kept form failed on two causes in the flow, not
+the RTL:
+
+- The clock stage hangs each wheel macro on a BUFx24 fed from the net of
+  the nearest leaf buffer. On this placement the nearest leaf to macro 2
+  was a buffer of ingress 0's gated insert clock
+  (``clkbuf_1_1__f_g_ingress[0].u_wheel.insert_clk``, 18.4 um away), so
+  macro 2's ``rclk`` and ``wclk`` stopped with that clock gate. The
+  equivalence and RTL checks found 2 of 1,168 macro inputs different, and
+  the gate simulations failed in every run from every start (the power
+  and drop checks run the workload on the final netlist, so they failed
+  too). The clock stage now takes only leaves whose input reaches the
+  ``clk`` port through buffers alone; macro 2 hangs beside
+  ``clkbuf_leaf_74_clk_regs``, 19.5 um away.
+- Ten pins stood over the 320 ps slew limit at SS, up to 334 ps
+  (``_57875_/A``, an INVx1 driving a long net through two placement
+  buffers). The route stage's repair had kept them under 272 ps on the
+  global route's estimate with its 15% margin; it now takes 25%.

@@ -277,8 +277,9 @@ OpenROAD-flow-scripts where it lies (`FLOW_HOME`, default
 
 It runs both levels' testbench and mutants under `signoff`, the partition
 through global placement with its floorplan and scan check, the project's
-own checks on inputs that they must reject, and `signoff --early` on both
-levels, and ends with a line `N passed, N failed`. `.ci/run` calls it.
+own checks on inputs that they must reject, `signoff --early` on both
+levels, the four-state reset run and the reset path check on both
+syntheses, and ends with a line `N passed, N failed`. `.ci/run` calls it.
 
 ## Building
 
@@ -288,27 +289,26 @@ levels, and ends with a line `N passed, N failed`. `.ci/run` calls it.
 | `make lookup-ports` | partition cell counts at two and four lookup ports |
 | `make place-partition` | floorplan, scan, power grid and placement of the partition, its picture and floorplan check |
 | `make synth-top` | top netlist with the partition as a black box |
-| `make finish-partition`, `make views-partition`, `make gds-partition` | routed partition, its LEF and SS, TT and FF timing views, and its GDS |
+| `make finish-partition`, `make views-partition`, `make gds-partition` | routed partition at its frozen outline, its LEF and SS, TT and FF timing views, and its GDS |
 | `make ir-plan` | the flow's own drop estimate of the partition's grid, with a map per rail |
 | `make ir-plan-top` | the flow's own drop estimate of the top's grid on its legalized placement |
 | `make place-top` | top floorplan, scan swap, power grid, global placement and scan stitching |
 | `make power-sources` | the bump and landing feed points of the top's grid, copied into both sign-off configurations |
 | `make cts-top`, `make route-top` | top clock trunk and trees, then its global route |
-| `make detail-route-top`, `make eco-top` | top detailed route, then two timing ECO rounds on its extracted wires (hold, removal and slew), each routing again only if it changed a cell; the second keeps the clock nets' wires (release 1.0's own flow) |
-| `make release-1.0` | both levels of release 1.0 built from its commit ec513c1 in `build/release_1.0` with that commit's make, and held to the release record's checksums |
-| `make release-1.0-partition` | release 1.0's partition alone, built from its commit in `build/release_1.0` |
-| `make enable-eco-top` | the destination enable ECO on the release 1.0 top: the patch, legalized with every start cell held, then the route |
-| `make build/ecs_top/eco_route.png` | the picture of the top after the ECO's route |
-| `make gds-top` | release 1.0 and the ECO, then fill, extraction and GDS with the partition's layout |
+| `make detail-route-top`, `make eco-top` | top detailed route on twelve threads, then two timing ECO rounds on its extracted wires (hold, removal and slew), each routing again only if it changed a cell; the second keeps the clock nets' wires; and the routed top's picture |
+| `make gds-top` | the top's fill, extraction and final database after the second ECO round, and its GDS with the partition's layout |
 | `make views-top` | the top's abstract LEF and its SS, TT and FF timing views |
 | `make flat-timing`, `make ir-sum`, `make clock-tree` | timing of both levels flat in every mode at SS and FF, the summed drop per rail, and clock insertion and skew at each level and between the levels, from the sign-off runs |
 | `make view-ports` | each level's LEF and timing views held to its final netlist's pins |
+| `make reset-paths` | every path end that `rst_n` and `presetn` reach, on both levels' synthesized netlists (or `RESET_PATH_NETLISTS`), timed without the cells' clear and preset arcs |
+| `make scan-port-checks` | a setup and a hold check on every scan port that reaches a register, in each mode, on both final netlists |
+| `make vt-final` | the SLVT share of both levels' final netlists |
 | `make scan-sim-partition`, `make scan-sim-top`, `make mbist-sim-partition` | scan shift and MBIST simulations |
 | `make mbist-sim-top` | the memory test through the top's APB on both levels' final netlists, clean and with two planted faults |
 | `make ir-load` | the flow's drop analysis of both final databases at 1.0 and 1.25 times the workload's power, with maps and the summed drop |
 | `make instance-count`, `make synth-units-top` | placed instances of both levels by class and origin, and the top's cells by unit |
 | `make handoff` | both levels' hand-off views under `build/handoff`, with a checked manifest |
-| `make signoff` | release 1.0 from its commit, the ECO and the top's GDS and views, both sign-off runs and every own check; the partition's sign-off and simulations run beside the top's build, the top's simulations beside its sign-off; fails unless both levels reach SIGNOFF PASS and every own check passes |
+| `make signoff` | both levels from synthesis to GDS and views, both sign-off runs and every own check; the partition's sign-off and simulations run beside the top's build, the top's simulations beside its sign-off; fails unless both levels reach SIGNOFF PASS and every own check passes |
 
 Every stage writes a database under `build/` and reruns only when the
 content of its inputs changes. `build/` may be a link to a cache folder.
