@@ -154,9 +154,13 @@ Reset paths                    ``rst_n`` and ``presetn`` on both levels' netlist
                                from the ports and from the synchronizers' last flops must be
                                constrained (synthesized netlists in ``make ci``, final netlists
                                in ``make signoff``)
-Scan port checks               on both levels' final netlists linked flat, in each mode's
-                               constraints: every ``scan_in`` and ``scan_out`` bit that reaches a
-                               register has a constrained setup and hold path
+Scan port checks               on both levels' final netlists linked flat, in the functional and
+                               MBIST constraints: every ``scan_in`` and ``scan_out`` bit that
+                               reaches a register has a constrained setup and hold path. Not run
+                               in scan shift, where it finds no constrained path from
+                               ``scan_in[1]``, ``[10]``, ..., ``[64]`` and ``[73]`` (the first
+                               input of chain 1 of each partition and of the top), for a cause
+                               not found
 Floorplan and scan check       utilization, macro orientation and keep-outs, pin sides,
                                routing layers, chain count and length
 Summed drop                    the partition's and the top's sign-off drop per rail against
