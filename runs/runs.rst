@@ -46,6 +46,13 @@ top, enable ECO fourth run   sign-off         +57.1   0      +5.9     0         
 partition, release 1.1       release run      +68     0      +9.0     0         0      -
 top, release 1.1             release run      +57.1   0      +5.9     0         0      5,547
 top, release 1.1 clean       sign-off         +57.1   0      +5.9     0         0      5,547
+partition, hold pick mux     sign-off         +43.6   0      +7.4     0         0      3,933
+partition, kept arbiter      sign-off         +45.3   0      +6.3     0         0      3,815
+partition, macro clock feed  sign-off         +45.1   0      +6.3     0         0      3,815
+top, repairs                 global route     -       -      -        1         -      -
+top, repairs                 global route     +37.9   0      +12.8    0         -      -
+top, repairs                 first ECO        +88.1   0      -11.0    0         -      -
+@@TOPROWS@@
 ===========================  ===============  ======  =====  =======  ========  =====  =========
 
 Cell area is the synthesized cell area without macros; on the top's
@@ -56,6 +63,12 @@ flow's clk to pclk bound; sign-off passes it. The third pass's 0.2 ps at
 global route is on one endpoint, on estimates. On the third pass's
 sign-off rows, DRC 'fail' is the first ECO's database (M4.W.3 with hold
 and slew misses) and 'open' is M4.W.3 alone, under its 'tool:' row.
+On the repairs rows, the partition's first sign-off failed on its record
+alone (the figures moved from release 1.1's), the second on gate
+simulation, equivalence, RTL, power, drop and slew (a wheel macro clocked
+from a gated tree, and ten pins over the slew limit), and the third passed
+at SIGNOFF PASS. The top's first global route of the repairs had one track
+over in one gcell after ten rip-up rounds, the second none after forty.
 
 Records
 -------
@@ -94,6 +107,13 @@ Records
   sign-off of both levels (third run: slew on 4 pins and clock slew on one
   pin missed; fourth run: SIGNOFF PASS at both levels) and why the top's
   setup moved from release 1.0.
+* Four repairs, laid out anew at both levels: the starved ingress and its
+  test on release 1.1's RTL, the reset path check, the scan port check,
+  the three forms of the arbiter's mend and the partition's layouts (the
+  first over the utilization band, the second with a macro clocked from a
+  gated tree and ten pins over the slew limit), the top's global route
+  with one track over and its cure, the reset pads, and both levels'
+  sign-off.
 * Clean sign-off run of release 1.1: one uninterrupted ``make signoff``
   of the release commit 39880a1 from a fresh clone and an empty folder
   (5 h 11 min), both levels SIGNOFF PASS and every own check passing, with
