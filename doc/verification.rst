@@ -194,6 +194,16 @@ mbist-sim-top-cases``). The drop check at the stated load was seen to stop
 on a missing power table and on limits without ``macro_mw``, by hand and
 not as a target.
 
+Misses
+------
+
+* The memory test through the top's APB (``make mbist-sim-top``) fails on
+  this commit's final netlists of both levels: ``MBIST_DONE`` is not set
+  10,000 cycles after the start and ``STATUS`` reads unknown, in the clean
+  run and the cell fault run. The sign-off run's gate simulation of the
+  ``mbist`` bench run passes on the same top netlist. The cause is not
+  found (run record on the repairs layout).
+
 Not tested
 ----------
 

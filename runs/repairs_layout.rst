@@ -112,7 +112,7 @@ Second form of the mend (56.6% util.)  +43.6 ps   +7.4 ps  4,620.8     FAIL on r
                                                                        figures moved from release 1.1's
 Kept form, first layout (55.7%)        +45.3 ps   +6.3 ps  4,510.9     FAIL: gatesim, equiv, rtl, power, ir,
                                                                        electrical
-Kept form, clock feed and slew mended  @@P3@@
+Kept form, clock feed and slew mended  +45.1 ps   +6.3 ps  4,515.5     SIGNOFF PASS, 28 passed (``--record``)
 =====================================  =========  =======  ==========  ========================================
 
 The first layout of the kept form failed on two causes in the flow, not
@@ -133,3 +133,74 @@ the RTL:
   (``_57875_/A``, an INVx1 driving a long net through two placement
   buffers). The route stage's repair had kept them under 272 ps on the
   global route's estimate with its 15% margin; it now takes 25%.
+
+The partition's last layout took 2,334 s to route on eight threads (0
+violations). Its sign-off: worst setup +45.1 ps at SS (``mbist_select[0]``
+into ``u_mbist.result[0]``), hold +6.3 ps at FF, port skew 17.1 ps,
+clock slew 36.9 ps at TT, insertion 236.5 ps at SS, worst slew 0.298 ns,
+drop 0.636% on VDD and 0.535% on VSS, power 57.42 mW, mutants 30 of 30 and
+20 of 20. Its own checks on the final netlist pass: scan shift (9 chains,
+longest 416), MBIST, the four-state reset run, and the SLVT share of 8.0%
+(11.7% synthesized).
+
+The top
+-------
+
+The top's floorplan and placement were taken as they stood, since the
+partition's abstract did not change; every later stage ran again on the
+last partition's views, with the route stage's two mends above (forty
+rip-up rounds, and the reset pads found through the timer).
+
+==========================  ========  ==========================================================
+Stage                       Time      Result
+==========================  ========  ==========================================================
+Clock tree                  182 s     setup +25.4 ps at SS, hold +10.0 ps at FF after repair
+Global route and repair     1,048 s   no overflow; 14 reset pads in five rounds; setup +37.9 ps
+                                      at SS, hold +12.8 ps at FF
+Detailed route (12 threads) 1,174 s   0 violations
+First ECO round             1,171 s   every signal net routed again, 0 violations; setup +88.1
+                                      ps at SS, hold -11.0 ps at FF, 1 slew violation
+Second ECO round            1,153 s   clock nets kept; setup +94.3 ps at SS, hold +10.0 ps at FF,
+                                      2 slew violations
+Finish, GDS, LEF, views     about 4   extracted: setup +79.2 ps at SS, hold +6.0 ps at FF
+                            min
+==========================  ========  ==========================================================
+
+The top's whole sign-off run (``--record``, 12 threads) had passed lock,
+size, design, equivalence, structure, placement, bench, coverage, RTL,
+gate simulation, LVS, grid, macros, parasitics, corners, slack (worst
+setup +91.4 ps at SS, hold +10.0 ps at FF, in every mode), DRC,
+constrained, clocks, exceptions and SDC when this record was written, and
+had failed two checks:
+
+- crossings: the reset entries named both synchronizer flops, and no raw
+  reset reaches the second one now. The configuration names the first
+  alone, and ``signoff run --only crossings`` on the same top passes (10
+  of 10).
+- electrical: slew at two pins over 320 ps at SS, ``wire7878/A`` 478 ps
+  and ``wire7839/A`` 368 ps (428 ps and 406 ps at TT and FF for the
+  first). Each is a BUFx16f repeater at x = 183 um on a long spine net,
+  driven by a BUFx2 that the second ECO round inserted (``wire18841`` at
+  x = 328 um, ``wire18842`` at x = 322 um), so that a BUFx2 drives about
+  145 um of wire and 38.5 fF. Both drivers stand inside the root region.
+  The second round's own report counted the two violations after its
+  repair. Not mended: it needs a scripted ECO on the routed database and
+  the top's sign-off again.
+
+Its power, drop, mutant, fault and record checks had not ended, and the
+top's own checks that read a sign-off run (summed drop, flat timing, clock
+tree report, drop at the stated load, hand-off) were not run on this
+layout. Of the top's own checks on the final netlists, the scan shift
+simulation passed (86 chains, longest 496), and the SLVT share of the
+final netlist is 6.7% (13.4% synthesized). The memory test through the
+top's APB (``make mbist-sim-top``) failed in its clean run and its cell
+fault run: ``MBIST_DONE`` was not set 10,000 cycles after the start and
+``STATUS`` read unknown. The sign-off run's gate simulation of the
+``mbist`` bench run passed on the same top netlist; the cause is not
+found.
+
+The scan port check on the routed top linked with the partition: with
+release 1.1's SDC it fails in func (``scan_in[85]`` and ``scan_out[85]``
+without hold checks) and in shift (``scan_in[85]``); with this commit's
+SDC it passes in func. In shift both SDCs leave the first scan input of
+chain 1 of every partition and of chain 73 without a constrained path.

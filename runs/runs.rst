@@ -52,7 +52,8 @@ partition, macro clock feed  sign-off         +45.1   0      +6.3     0         
 top, repairs                 global route     -       -      -        1         -      -
 top, repairs                 global route     +37.9   0      +12.8    0         -      -
 top, repairs                 first ECO        +88.1   0      -11.0    0         -      -
-@@TOPROWS@@
+top, repairs                 second ECO       +94.3   0      +10.0    0         -      -
+top, repairs                 sign-off         +91.4   0      +10.0    0         0      -
 ===========================  ===============  ======  =====  =======  ========  =====  =========
 
 Cell area is the synthesized cell area without macros; on the top's
@@ -69,6 +70,9 @@ simulation, equivalence, RTL, power, drop and slew (a wheel macro clocked
 from a gated tree, and ten pins over the slew limit), and the third passed
 at SIGNOFF PASS. The top's first global route of the repairs had one track
 over in one gcell after ten rip-up rounds, the second none after forty.
+The top's sign-off row of the repairs failed on slew at two pins and on
+its crossings entries, and its later checks had not ended (run record on
+the repairs layout).
 
 Records
 -------

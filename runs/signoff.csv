@@ -2,18 +2,18 @@ name,figure,value
 ecs_partition,bench_cycles_per_credit,4
 ecs_partition,bench_window_end_ns,6793.2
 ecs_partition,bench_window_start_ns,2089.2
-ecs_partition,cell_area_um2,4327.3
+ecs_partition,cell_area_um2,4515.51
 ecs_partition,core_area_um2,11633.8
 ecs_partition,die_area_um2,11871.6
 ecs_partition,excepted_endpoints,0
 ecs_partition,exceptions,9
-ecs_partition,hold_slack_ns,0.008971
+ecs_partition,hold_slack_ns,0.006344
 ecs_partition,period_ns,1.176
-ecs_partition,power_mw,56.4419
-ecs_partition,setup_slack_ns,0.068179
-ecs_partition,synth_cells,31618
-ecs_partition,timed_endpoints,26617
-ecs_partition,wire_length_um,254847
+ecs_partition,power_mw,57.4226
+ecs_partition,setup_slack_ns,0.04509
+ecs_partition,synth_cells,33675
+ecs_partition,timed_endpoints,27001
+ecs_partition,wire_length_um,264364
 ecs_top,bench_cycles_per_credit,4
 ecs_top,bench_window_end_ns,6793.2
 ecs_top,bench_window_start_ns,2089.2
