@@ -170,8 +170,8 @@ The top's whole sign-off run (``--record``, 12 threads) had passed lock,
 size, design, equivalence, structure, placement, bench, coverage, RTL,
 gate simulation, LVS, grid, macros, parasitics, corners, slack (worst
 setup +91.4 ps at SS, hold +10.0 ps at FF, in every mode), DRC,
-constrained, clocks, exceptions and SDC when this record was written, and
-had failed two checks:
+constrained, clocks, exceptions, SDC, drop, power, routing, levels, goals,
+mutants and faults, and failed two checks:
 
 - crossings: the reset entries named both synchronizer flops, and no raw
   reset reaches the second one now. The configuration names the first
@@ -187,8 +187,12 @@ had failed two checks:
   repair. Not mended: it needs a scripted ECO on the routed database and
   the top's sign-off again.
 
-Its power, drop, mutant, fault and record checks had not ended, and the
-top's own checks that read a sign-off run (summed drop, flat timing, clock
+The run ended SIGNOFF FAIL with 28 checks passed, the two above failed:
+drop 0.805% on VDD and 1.203% on VSS (limit 1.6%), power 473.5 mW, port
+skew 24.0 ps, clock slew 41.6 ps at TT, insertion 529 ps at SS (release
+1.1: 571 ps, with its trunk drawn at the default width), mutants 28 of 30
+and 20 of 20, faults 7 of 7. With ``--record`` it wrote its figures to
+``runs/signoff.csv``. The top's own checks that read a sign-off run (summed drop, flat timing, clock
 tree report, drop at the stated load, hand-off) were not run on this
 layout. Of the top's own checks on the final netlists, the scan shift
 simulation passed (86 chains, longest 496), and the SLVT share of the

@@ -71,8 +71,8 @@ from a gated tree, and ten pins over the slew limit), and the third passed
 at SIGNOFF PASS. The top's first global route of the repairs had one track
 over in one gcell after ten rip-up rounds, the second none after forty.
 The top's sign-off row of the repairs failed on slew at two pins and on
-its crossings entries, and its later checks had not ended (run record on
-the repairs layout).
+its crossings entries, with 28 checks passed (run record on the repairs
+layout); its figures are in ``runs/signoff.csv``.
 
 Records
 -------

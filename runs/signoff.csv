@@ -17,16 +17,16 @@ ecs_partition,wire_length_um,264364
 ecs_top,bench_cycles_per_credit,4
 ecs_top,bench_window_end_ns,6793.2
 ecs_top,bench_window_start_ns,2089.2
-ecs_top,cell_area_um2,5547.28
+ecs_top,cell_area_um2,5547.47
 ecs_top,core_area_um2,136636
 ecs_top,die_area_um2,136937
-ecs_top,excepted_endpoints,4100
+ecs_top,excepted_endpoints,4080
 ecs_top,exceptions,29
-ecs_top,hold_slack_ns,0.005881
+ecs_top,hold_slack_ns,0.010049
 ecs_top,max_delays_ns,11.176
 ecs_top,period_ns,1.176
-ecs_top,power_mw,465.592
-ecs_top,setup_slack_ns,0.057082
-ecs_top,synth_cells,23326
-ecs_top,timed_endpoints,45407
-ecs_top,wire_length_um,775197
+ecs_top,power_mw,473.55
+ecs_top,setup_slack_ns,0.091421
+ecs_top,synth_cells,23405
+ecs_top,timed_endpoints,45401
+ecs_top,wire_length_um,757822

@@ -19,8 +19,8 @@ This commit's design is release 1.1 with four repairs (below), laid out
 anew at both levels in this repository's build. The partition is signed
 off: SIGNOFF PASS with 28 checks passed. The top is laid out from this commit's RTL through its
 detailed route, both timing ECO rounds, GDS and views, but it is not
-signed off: its whole sign-off run failed on slew at two pins (run record
-on the repairs layout) and on its crossings check, whose reset entries named the second synchronizer flop, which no raw reset reaches now (the configuration is mended since, and `signoff run --only crossings` passes); the run's power, drop, mutant, fault and record checks had not ended when this commit was made. Release 1.1, commit 39880a1, remains
+signed off: its whole sign-off run (28 checks passed) failed on slew at two pins (run record
+on the repairs layout) and on its crossings check, whose reset entries named the second synchronizer flop, which no raw reset reaches now (the configuration is mended since, and `signoff run --only crossings` passes). Release 1.1, commit 39880a1, remains
 the last design signed off at both levels.
 
 ## Targets and results
@@ -32,7 +32,7 @@ the repairs layout) unless the run column names another.
 | --- | --- | --- | --- |
 | Core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 30 ps | partition +45.1 ps worst setup slack, every mode; top +91.4 ps at SS in every mode (sign-off slack check, 45 of 45 items) | both sign-off runs; `make flat-timing` |
 | Hold at SS and FF | 8 ps uncertainty | partition +6.3 ps worst (FF); top +10.0 ps at FF | both sign-off runs; `make flat-timing` |
-| Clock skew and slew | port registers within 59 ps of their mean; 60 ps clock slew | partition port skew 17.1 ps, skew 54.4 ps, clock slew 36.9 ps at TT, insertion 236.5 ps at SS; top: the sign-off clocks check passes in every mode (24 of 24 items); the clock tree report was not run on this layout | both sign-off runs; `make clock-tree` |
+| Clock skew and slew | port registers within 59 ps of their mean; 60 ps clock slew | partition port skew 17.1 ps, skew 54.4 ps, clock slew 36.9 ps at TT, insertion 236.5 ps at SS; top port skew 24.0 ps, skew 45.6 ps, clock slew 41.6 ps at TT, insertion 529 ps at SS, the clocks check passing in every mode; the clock tree report was not run on this layout | both sign-off runs; `make clock-tree` |
 | Throughput, `cycles_per_credit` | 4.02 at two lookup ports | 4.00 | partition sign-off, bench run `test=workload` |
 | Ingress wait under contention | a bound that the specification states | 296 edges from slot read to grant, derived; the longest seen 144 edges (all 64 ingresses on eight destinations), and at least 222 grants per contender in 4,000 cycles for the nine contenders of destination 62 at every start cycle | bench run `test=root_fairness` |
 | Slot read to grant at the die edge | 8 cycles | 5 cycles | bench run `test=latency` |
@@ -46,7 +46,7 @@ the repairs layout) unless the run column names another.
 | Scan chains | at most 500 flops | partition 9 chains, longest 416; the shift simulation through all 86 chains of the final netlists passes (longest 496) | `make scan-sim-partition`; `make scan-sim-top` |
 | Top channels | at most 12 um | 10.3 um | `make floorplan-top` |
 | Top global route | no overflow on the 56.7 um spine | 0 tracks over on every layer, before and after repair | `make route-top` |
-| Static IR drop | 3% per rail at 1.25x workload power (0.8% partition, 1.6% top at its own power) | partition 0.636% VDD, 0.535% VSS; top and summed drop not measured on this layout (the top's sign-off drop check had not ended) | both sign-off runs; `make ir-sum`; `make ir-load` |
+| Static IR drop | 3% per rail at 1.25x workload power (0.8% partition, 1.6% top at its own power) | partition 0.636% VDD, 0.535% VSS; top 0.805% VDD, 1.203% VSS at 473.5 mW; the summed drop and the drop at 1.25 times were not run on this layout | both sign-off runs; `make ir-sum`; `make ir-load` |
 | Slew, capacitance, fanout | Liberty's limits | partition: no pin over, worst slew 0.298 ns at SS; top: 2 pins over at SS, `wire7878/A` 0.478 ns and `wire7839/A` 0.368 ns (open) | both sign-off runs |
 | DRC, LVS, antennas | no class of error beyond a stock block's | partition: DRC, LVS, routing and the GDS's match pass; no antenna rule in the kit; top: DRC and LVS pass | both sign-off runs |
 | Equivalence, gate simulation | the final netlist equals the synthesized one and the RTL | partition: pass; top: equivalence, RTL and gate simulation pass | both sign-off runs |
