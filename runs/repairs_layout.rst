@@ -166,7 +166,7 @@ Finish, GDS, LEF, views     about 4   extracted: setup +79.2 ps at SS, hold +6.0
                             min
 ==========================  ========  ==========================================================
 
-The top's whole sign-off run (``--record``, 12 threads) had passed lock,
+The top's whole sign-off run (``--record``, 12 threads) passed lock,
 size, design, equivalence, structure, placement, bench, coverage, RTL,
 gate simulation, LVS, grid, macros, parasitics, corners, slack (worst
 setup +91.4 ps at SS, hold +10.0 ps at FF, in every mode), DRC,
