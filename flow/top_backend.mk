@@ -10,6 +10,8 @@ TOP_BACKEND_COMMON := $(OPENROAD_COMMON) flow/corners.tcl flow/top_backend.tcl
 
 # The routed partition's timing views, which also give its clock insertion delay
 PARTITION_VIEWS := $(PARTITION_DIR)/$(PARTITION)_SS.lib $(PARTITION_DIR)/$(PARTITION)_FF.lib
+# All three of its views, which the ECO rounds and the later stages read
+PARTITION_ALL_VIEWS := $(foreach corner,SS TT FF,$(PARTITION_DIR)/$(PARTITION)_$(corner).lib)
 
 .PHONY: cts-top route-top detail-route-top eco-top finish-top gds-top
 
@@ -51,8 +53,9 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/detail_route.inputs
 	$(call top_backend_stage,flow/top_detail_route.tcl,detail_route,$(TOP_ROUTE_CORES))
 
 # Timing ECO on the routed top, with the extracted parasitics, in every mode at every corner: a first
-# round that lays every signal net again, then a second on its wires that keeps the clock nets' wires
-eco-top: $(TOP_DIR)/route_eco2.odb $(TOP_DIR)/route_eco2.png
+# round that lays every signal net again, then a second on its wires that keeps the clock nets' wires,
+# then a third for slew alone (below)
+eco-top: $(TOP_DIR)/route_eco3.odb $(TOP_DIR)/route_eco3.png
 
 TOP_HOLD_MARGIN := 5
 TOP_SLEW_MARGIN := 15
@@ -88,20 +91,36 @@ $(TOP_DIR)/route_eco2.odb: $(TOP_DIR)/eco2.inputs
 	  $(OPENROAD) flow/top_eco.tcl > $(TOP_DIR)/eco2.log 2>&1 || { tail -20 $(TOP_DIR)/eco2.log; exit 1; }
 	@grep "^flow\|^eco:" $(TOP_DIR)/eco2.log || true
 
-# The routed top's picture, after the ECO
-$(TOP_DIR)/route_eco2.png: $(TOP_DIR)/route_eco2.odb flow/top_picture.tcl
-	@QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-root env OUT_DIR=$(TOP_DIR) STAGE=route_eco2 \
+# A third round on the second's wires, for slew alone: a repeater at the middle of each net that misses
+# the slew limit on the round's own extraction, with only the nets on and beside the new repeaters laid
+# again; the round stops unless its result's extraction has every pin within the limit
+TOP_SPLIT_CELL := BUFx12f_ASAP7_75t_R
+$(TOP_DIR)/eco3.inputs: private STAMP_EXTRA = threads $(TOP_ROUTE_CORES) cell $(TOP_SPLIT_CELL)
+$(TOP_DIR)/eco3.inputs: $(TOP_DIR)/route_eco2.odb $(PARTITION_ALL_VIEWS) $(TOP_SDC) \
+  flow/top_slew_eco.tcl flow/top_extract.tcl $(TOP_BACKEND_COMMON) FORCE
+	$(stamp)
+$(TOP_DIR)/route_eco3.odb: $(TOP_DIR)/eco3.inputs
+	@echo "flow: $(notdir $@)"
+	@mkdir -p $(TOP_DIR)/eco3
+	@/usr/bin/time -f "flow: $(notdir $@) took %e s" env OUT_DIR=$(TOP_DIR)/eco3 NUM_CORES=$(TOP_ROUTE_CORES) \
+	  PARTITION_DIR=$(PARTITION_DIR) IN_ODB=$(TOP_DIR)/route_eco2.odb OUT_ODB=$@ SDC=$(TOP_SDC) \
+	  SPLIT_CELL=$(TOP_SPLIT_CELL) SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 LAYER_ADJUSTMENTS="M2-M5 0.25 M6-M7 0.10" \
+	  $(OPENROAD) flow/top_slew_eco.tcl > $(TOP_DIR)/eco3.log 2>&1 || { tail -20 $(TOP_DIR)/eco3.log; exit 1; }
+	@grep "^flow\|^slew_eco:" $(TOP_DIR)/eco3.log || true
+
+# The routed top's picture, after the ECO rounds
+$(TOP_DIR)/route_eco3.png: $(TOP_DIR)/route_eco3.odb flow/top_picture.tcl
+	@QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-root env OUT_DIR=$(TOP_DIR) STAGE=route_eco3 \
 	  $(OPENROAD) flow/top_picture.tcl > $(TOP_DIR)/picture_route.log 2>&1 || { tail -20 $(TOP_DIR)/picture_route.log; exit 1; }
 	@echo "flow: picture in $@"
 
-# Fill, final database, DEF, netlist and parasitics, after the second timing ECO round
+# Fill, final database, DEF, netlist and parasitics, after the slew round
 finish-top: $(TOP_DIR)/final.odb
 
-PARTITION_ALL_VIEWS := $(foreach corner,SS TT FF,$(PARTITION_DIR)/$(PARTITION)_$(corner).lib)
-$(TOP_DIR)/finish.inputs: $(TOP_DIR)/route_eco2.odb $(PARTITION_ALL_VIEWS) flow/top_finish.tcl $(TOP_BACKEND_COMMON) FORCE
+$(TOP_DIR)/finish.inputs: $(TOP_DIR)/route_eco3.odb $(PARTITION_ALL_VIEWS) flow/top_finish.tcl $(TOP_BACKEND_COMMON) FORCE
 	$(stamp)
 $(TOP_DIR)/final.odb: $(TOP_DIR)/finish.inputs
-	$(call top_backend_stage,flow/top_finish.tcl,finish,,IN_ODB=$(TOP_DIR)/route_eco2.odb)
+	$(call top_backend_stage,flow/top_finish.tcl,finish,,IN_ODB=$(TOP_DIR)/route_eco3.odb)
 
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb
 
