@@ -155,6 +155,9 @@ check-tests: $(PARTITION_DIR)/scan_stitch.odb
 	@NETLISTS=tests/cases/scan_port_checks/two_chains.v TOP=tiny_scan SDC=tests/cases/scan_port_checks/core_budget.sdc MODE=shift \
 	  sta -no_init -exit scripts/scan_port_checks.tcl 2>&1 | \
 	  grep "^scan_port_checks: FAIL shift scan_in\[1\] has no hold check" || { echo "check-tests: FAIL, accepted"; exit 1; }
+	@echo "check-tests: Liberty mend of a clock gate whose fall arc has another condition"
+	@LIB=tests/cases/gate_liberty/other_condition.lib sta -no_init -exit tests/cases/gate_liberty/read.tcl 2>&1 | \
+	  grep "^gate_liberty: FAIL .* has 1 clock gates but 0 fall arcs to mend" || { echo "check-tests: FAIL, accepted"; exit 1; }
 	@echo "check-tests: reset path check of a synchronizer that clears its flops at once"
 	@NETLISTS=tests/cases/reset_paths/async_assert.v TOP=tiny_reset SDC=tests/cases/reset_paths/async_assert.sdc PORTS=rst_n \
 	  SYNCHRONIZERS=u_stage2 sta -no_init -exit scripts/reset_paths.tcl 2>&1 | \
@@ -193,13 +196,11 @@ reset-paths: $(RESET_PATH_NETLISTS) scripts/reset_paths.tcl
 	  SYNCHRONIZERS="u_reset_sync.reset_stage2* u_preset_sync.reset_stage2*" sta -no_init -exit scripts/reset_paths.tcl 2>&1 | \
 	  grep "^reset_paths" | sed "s/^/$$mode: /"; test $${PIPESTATUS[0]} -eq 0 || status=1; done; exit $$status
 
-# Every scan port that reaches a register keeps a setup and a hold check in the functional and MBIST
-# modes, on both levels' final netlists linked flat. In scan shift the check finds no constrained path
-# from the first scan input of chain 1 of every partition and of chain 73, which is not understood
-# (README, Weaknesses), so it does not run there.
+# Every scan port that reaches a register keeps a setup and a hold check in every mode, on both levels'
+# final netlists linked flat
 .PHONY: scan-port-checks
-scan-port-checks: $(PARTITION_DIR)/final.v $(TOP_DIR)/final.v scripts/scan_port_checks.tcl
-	@status=0; for mode in func mbist; do \
+scan-port-checks: $(PARTITION_DIR)/final.v $(TOP_DIR)/final.v scripts/scan_port_checks.tcl scripts/gate_liberty.tcl
+	@status=0; for mode in func shift mbist; do \
 	  NETLISTS="$(PARTITION_DIR)/final.v $(TOP_DIR)/final.v" TOP=$(TOP) SDC=constraints/$(TOP)_$$mode.sdc MODE=$$mode \
 	  sta -no_init -exit scripts/scan_port_checks.tcl 2>&1 | grep "^scan_port_checks"; test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	done; exit $$status

@@ -2,6 +2,7 @@
 
 set script_dir [file dirname [file normalize [info script]]]
 source $script_dir/../flow/settings.tcl
+source $script_dir/gate_liberty.tcl
 
 # Take the late arrivals at SS and the early ones at FF, which are the ones that setup and hold see
 # there. The script only reports, and leaves the clocks' limits to the sign-off command. It stops on
@@ -27,7 +28,7 @@ foreach lib [concat [corner_libs $corner] $macro_lib] {
     puts "clock_tree: FAIL missing Liberty $lib"
     exit 1
   }
-  read_liberty $lib
+  read_gate_mended_liberty $lib clock_tree
 }
 read_verilog $::env(PARTITION_NETLIST)
 read_verilog $::env(TOP_NETLIST)

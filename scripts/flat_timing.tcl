@@ -3,6 +3,7 @@
 # Read the settings for the kit's Liberty lists
 set script_dir [file dirname [file normalize [info script]]]
 source $script_dir/../flow/settings.tcl
+source $script_dir/gate_liberty.tcl
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
@@ -19,7 +20,7 @@ foreach lib [concat [corner_libs $corner] $macro_lib] {
     puts "flat_timing: FAIL missing Liberty $lib"
     exit 1
   }
-  read_liberty $lib
+  read_gate_mended_liberty $lib flat_timing
 }
 
 # Link both levels' netlists flat

@@ -7,6 +7,7 @@
 
 set script_dir [file dirname [file normalize [info script]]]
 source $script_dir/../flow/settings.tcl
+source $script_dir/gate_liberty.tcl
 
 set netlists $::env(NETLISTS)
 set top $::env(TOP)
@@ -20,7 +21,7 @@ foreach lib [concat [corner_libs $corner] $macro_lib] {
     puts "reset_paths: FAIL missing Liberty $lib"
     exit 1
   }
-  read_liberty $lib
+  read_gate_mended_liberty $lib reset_paths
 }
 foreach netlist $netlists {
   if {![file exists $netlist]} {

@@ -7,6 +7,7 @@
 
 set script_dir [file dirname [file normalize [info script]]]
 source $script_dir/../flow/settings.tcl
+source $script_dir/gate_liberty.tcl
 
 set netlists $::env(NETLISTS)
 set top $::env(TOP)
@@ -19,7 +20,7 @@ foreach lib [concat [corner_libs $corner] $macro_lib] {
     puts "scan_port_checks: FAIL missing Liberty $lib"
     exit 1
   }
-  read_liberty $lib
+  read_gate_mended_liberty $lib scan_port_checks
 }
 foreach netlist $netlists {
   if {![file exists $netlist]} {
@@ -54,6 +55,7 @@ foreach port [concat [get_ports -quiet {scan_in[*]}] [get_ports -quiet {scan_out
   set late [port_paths $direction $port max]
   set early [port_paths $direction $port min]
   if {$late eq "none" && $early eq "none"} {
+    puts "scan_port_checks: $mode $name reaches no register"
     incr idle
     continue
   }
@@ -67,7 +69,7 @@ foreach port [concat [get_ports -quiet {scan_in[*]}] [get_ports -quiet {scan_out
     incr failures
   }
 }
-puts "scan_port_checks: $mode $checked scan ports reach a register, [expr {$checked - $failures}] checks or fewer missing; $idle reach no register in this mode"
+puts "scan_port_checks: $mode $checked scan ports reach a register with $failures setup or hold checks missing, $idle reach no register"
 if {$checked == 0} {
   puts "scan_port_checks: FAIL $mode no scan port reaches a register"
   exit 1
