@@ -168,6 +168,7 @@ module ecs_tb;
   real clk_period_ns = 1.176;
   longint cycle = 0;
   bit compare_on = 1'b0;
+  int power_on_pclk_edges = 0;
   longint compared_cycles = 0;
   longint mismatch_cycles = 0;
   event sampled;
@@ -782,9 +783,15 @@ module ecs_tb;
     end
   endfunction
 
+  // Count the pclk edges of the power-on APB reset. The bridge's outputs are unknown until its
+  // synchronizer passes the reset on at the third edge, and the integration notes ask for four cycles.
+  always @(posedge pclk) begin
+    if (!presetn && power_on_pclk_edges < 4) power_on_pclk_edges++;
+  end
+
   // Compare apb_pready with the model's handshake between pclk edges
   always @(negedge pclk) begin
-    if (compare_on && test_mode === 1'b0) begin
+    if (compare_on && power_on_pclk_edges >= 3 && test_mode === 1'b0) begin
       assert (apb_pready === expected_pready)
         else failure($sformatf("apb_pready %b, the model's handshake gives %b", apb_pready, expected_pready));
     end
@@ -856,6 +863,7 @@ module ecs_tb;
     repeat (6) next_cycle();
     compare_on = 1'b1;
     repeat (4) next_cycle();
+    wait (power_on_pclk_edges >= 4);
     #3.7;
     presetn = 1'b1;
     @(negedge clk);
@@ -1794,6 +1802,7 @@ module ecs_tb;
     repeat (6) next_cycle();
     compare_on = 1'b1;
     repeat (4) next_cycle();
+    wait (power_on_pclk_edges >= 4);
     #3.7;
     presetn = 1'b1;
     @(negedge clk);
