@@ -15,8 +15,8 @@ import kit_models
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BENCH = os.path.join(ROOT, "tests", "mbist_top_tb.sv")
 PACKAGE = os.path.join(ROOT, "model", "ecs_macro_fault_pkg.sv")
-MODELS = [os.path.join(ROOT, "tests", "models", "asap7_sequential.v"),
-          os.path.join(ROOT, "model", "fakeregfile_128x64.sv")]
+SEQUENTIAL = os.path.join(ROOT, "tests", "models", "asap7_sequential.v")
+MODELS = [SEQUENTIAL, os.path.join(ROOT, "model", "fakeregfile_128x64.sv")]
 PARTITIONS = 8
 MACROS = 8
 
@@ -75,6 +75,27 @@ def read_case(path):
     if not plusargs or not expectation:
         fail("case file %s needs plusargs and an expect line" % path)
     return plusargs, expected
+
+
+# Copy the flop models with a random power-up state. Icarus starts every flop
+# at X, and the synthesized next state of a flop without reset can keep it
+# through the load that sets it, as the MBIST engine's flag second does
+# (D = QN & ~QN while launch is high). Icarus seeds $random the same in every
+# run, so a run repeats.
+def power_up_models(work_dir):
+    with open(SEQUENTIAL) as handle:
+        text = handle.read()
+    flops = len(re.findall(r"\boutput\s+reg\s+QN\b", text))
+    flop = re.compile(r"^(\s*module name \(output reg QN,[^\n]*\\\n)", re.M)
+    text, count = flop.subn(lambda match: match.group(1) + "    initial QN = $random; \\\n", text)
+    if count == 0 or count != flops:
+        fail("%s: %d of %d flop models given a power-up state" % (SEQUENTIAL, count, flops))
+    os.makedirs(work_dir, exist_ok=True)
+    target = os.path.join(work_dir, "asap7_sequential_power_up.v")
+    with open(target, "w") as handle:
+        handle.write(text)
+    say("%d flop models start from a random power-up state (%s)" % (count, target))
+    return target
 
 
 def build(args, sources):
@@ -241,7 +262,8 @@ def main():
     # Build once for every run
     os.makedirs(args.work, exist_ok=True)
     cells = kit_models.flavour_copies(os.path.join(args.work, "cells"), kit_models.COMBINATIONAL + ("empty.v",))
-    image = build(args, [PACKAGE, BENCH, args.top_netlist, args.partition_netlist] + cells + MODELS)
+    models = [power_up_models(os.path.join(args.work, "cells"))] + MODELS[1:]
+    image = build(args, [PACKAGE, BENCH, args.top_netlist, args.partition_netlist] + cells + models)
 
     # Simulate and judge each run
     finished = simulate(args, image, runs)
