@@ -15,6 +15,7 @@ set origins {
   output* "port buffers"
   repeater* "repeaters"
   wire* "repeaters"
+  slew_split* "repeaters"
   rebuffer* "timing repair"
   split* "timing repair"
   place* "timing repair"
