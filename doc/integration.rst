@@ -114,27 +114,24 @@ register of the design has a synchronous reset or none, and the reset
 synchronizers assert and release their resets on clock edges.
 
 The clock insertion from the ``clk`` port, from both levels' sign-off
-netlists and parasitics linked flat (``make clock-tree``; release 1.0 from
-its clean sign-off run, release 1.1 from the ECO's fourth run):
+netlists and parasitics linked flat (``make clock-tree``; this design from
+the repairs layout, release 1.1 from its ECO's fourth run):
 
 =========================================  ==================  ==================  ==================  ==================
-Registers                                  1.0 SS, late (ps)   1.0 FF, early (ps)  1.1 SS, late (ps)   1.1 FF, early (ps)
+Registers                                  SS, late (ps)       FF, early (ps)      1.1 SS, late (ps)   1.1 FF, early (ps)
 =========================================  ==================  ==================  ==================  ==================
-Top's ``clk`` registers (6,375; 6,439)     547.5 to 615.4      296.1 to 337.1      567.9 to 644.5      309.8 to 356.9
-Partitions' ``clk`` pins (8)               359.4 to 372.0      201.4 to 209.4      379.7 to 398.1      214.1 to 227.0
-Partitions' registers (29,496)             562.2 to 639.4      305.7 to 354.4      582.6 to 665.5      318.4 to 372.0
-Both levels, mean                          593.9               325.1               617.1               340.5
-Top's ``pclk`` registers (87)              72.3 to 74.2        35.8 to 37.2        72.8 to 74.8        36.0 to 37.6
+Top's ``clk`` registers (6,439)            540.0 to 588.2      290.5 to 317.7      567.9 to 644.5      309.8 to 356.9
+Partitions' ``clk`` pins (8)               353.2 to 366.4      198.9 to 205.6      379.7 to 398.1      214.1 to 227.0
+Partitions' registers (30,008; 29,496)     547.7 to 635.3      299.3 to 351.7      582.6 to 665.5      318.4 to 372.0
+Both levels, mean                          587.2               320.7               617.1               340.5
+Top's ``pclk`` registers (87)              73.0 to 76.0        36.1 to 38.3        72.8 to 74.8        36.0 to 37.6
 =========================================  ==================  ==================  ==================  ==================
 
-In release 1.0 the feedback and grant port registers lie within 5.9 ps of
-their common mean at SS (571.6 ps), and within 3.4 ps at FF; in release
-1.1 within 9.8 ps at SS (597.1 ps) and 7.0 ps at FF. Release 1.1's
-insertion is about 23 ps longer at SS, because the ECO's route redrew
-the clock trunk at the layer's default width in place of its
-non-default rule's, which raised its extracted capacitance. The chip's clock tree must
+The feedback and grant port registers lie within 5.4 ps of their common
+mean at SS (558.2 ps) and within 4.8 ps at FF (301.9 ps). The insertion is
+about 30 ps shorter than release 1.1's at SS. The chip's clock tree must
 deliver ``clk`` with this insertion taken into account, or the inputs must
-be held for as long: the timing views' input hold times are long (release 1.0: 354 ps
+be held for as long: the timing views' input hold times are long (335 ps
 on ``fb_valid`` at SS) because the views' clock starts at the ``clk``
 port.
 
@@ -222,7 +219,7 @@ To test the 64 wheel macros:
 The macros have no spares, so a failing macro fails the part.
 ``make mbist-sim-top`` runs this sequence through the APB on the final
 netlists of both levels (the top with its eight partitions, in Icarus,
-without delays): a clean run passes, and a stuck cell in partition 6,
+without delays, from random flop values): a clean run passes, and a stuck cell in partition 6,
 macro 3, address 77 and a stuck-on write-mask bit in partition 1, macro 2
 are each reported at their partition, macro and first failing address and
 nowhere else.

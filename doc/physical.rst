@@ -336,7 +336,12 @@ On the routed top, two ECO rounds repair hold and removal (margins 5 and
 own extraction, at SS, TT and FF, with every unchanged cell held in place.
 The first lays every signal net again; the second keeps the clock nets'
 wires, so that the skew that its repair saw stays (run record on the top's
-third pass).
+third pass). Repair sizes its repeaters on estimated wires, and the router
+can lay a long spine net on M2 (about 46 ohm/um), so a third round reads the
+extraction again and puts a BUFx12f at the middle of each net that has a
+pin over the slew limit. It lays again only the nets on and beside the new
+repeaters, and the round is kept only if its own extraction shows no pin
+over the limit (run record on the repairs layout).
 
 Inside the partition the tree is built from the ``clk`` pin at the middle of
 the spine edge. The wheel macros' clock pins are taken off the tree while

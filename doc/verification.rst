@@ -154,13 +154,10 @@ Reset paths                    ``rst_n`` and ``presetn`` on both levels' netlist
                                from the ports and from the synchronizers' last flops must be
                                constrained (synthesized netlists in ``make ci``, final netlists
                                in ``make signoff``)
-Scan port checks               on both levels' final netlists linked flat, in the functional and
-                               MBIST constraints: every ``scan_in`` and ``scan_out`` bit that
-                               reaches a register has a constrained setup and hold path. Not run
-                               in scan shift, where it finds no constrained path from
-                               ``scan_in[1]``, ``[10]``, ..., ``[64]`` and ``[73]`` (the first
-                               input of chain 1 of each partition and of the top), for a cause
-                               not found
+Scan port checks               on both levels' final netlists linked flat, in the functional,
+                               scan shift and MBIST constraints: every ``scan_in`` and
+                               ``scan_out`` bit that reaches a register has a constrained setup
+                               and hold path, and every bit that reaches none is named
 Floorplan and scan check       utilization, macro orientation and keep-outs, pin sides,
                                routing layers, chain count and length
 Summed drop                    the partition's and the top's sign-off drop per rail against
@@ -175,10 +172,11 @@ Hand-off view pins             each level's abstract LEF and its SS, TT and FF t
                                the final netlist's signal pins with the same directions, and the
                                LEF has VDD and VSS as supply pins
 Chip-level MBIST simulation    the memory test through the top's APB on the final netlists of
-                               the top and its eight partitions (Icarus, without delays): a clean
-                               run, a stuck cell in partition 6, macro 3, address 77, and a
-                               stuck-on mask bit in partition 1, macro 2, each reported at its
-                               partition, macro and first failing address and nowhere else
+                               the top and its eight partitions (Icarus, without delays, every
+                               flop from a random power-up state): a clean run, a stuck cell in
+                               partition 6, macro 3, address 77, and a stuck-on mask bit in
+                               partition 1, macro 2, each reported at its partition, macro and
+                               first failing address and nowhere else
 Drop at the stated load        the flow's solver on both final databases at the workload's power
                                and at 1.25 times it; the first must read the sign-off figures
                                within 1%, the second 1.25 times the first, and the sum per rail
@@ -188,21 +186,26 @@ Hand-off manifest              every view of both levels present, not empty, not
                                recorded
 =============================  ================================================================
 
+The own timing checks (scan port checks, flat timing, reset paths and the
+clock tree report) read every Liberty file that holds clock gates from a
+copy in which the ICG cells' CLK to GCLK fall arc has no condition, as
+sign-off's own copy has. With the kit's condition, OpenSTA drops the gate's
+only rising arc once ``test_mode`` or an enable is held at 1, and 11,976 of
+the flat top's register clock pins lost their clock in scan shift. The
+copy is refused unless exactly one arc per gate is mended.
+
 Each own check is run once on an input that it must reject
 (``make check-tests``, ``make sim-check-cases`` and ``make
 mbist-sim-top-cases``). The drop check at the stated load was seen to stop
 on a missing power table and on limits without ``macro_mw``, by hand and
 not as a target.
 
-Misses
-------
-
-* The memory test through the top's APB (``make mbist-sim-top``) fails on
-  this commit's final netlists of both levels: ``MBIST_DONE`` is not set
-  10,000 cycles after the start and ``STATUS`` reads unknown, in the clean
-  run and the cell fault run. The sign-off run's gate simulation of the
-  ``mbist`` bench run passes on the same top netlist. The cause is not
-  found (run record on the repairs layout).
+The chip-level MBIST simulation starts its flops from random values
+because the MBIST engine's ``second`` flag has no reset and is loaded at
+the start of a test. In the partition's netlist its next state reduces to
+``QN & ~QN`` while the test starts, which is 0 in silicon but stays unknown
+in a four-state simulation that starts from X. The reset and scan
+simulations still start from X.
 
 Not tested
 ----------

@@ -208,3 +208,112 @@ release 1.1's SDC it fails in func (``scan_in[85]`` and ``scan_out[85]``
 without hold checks) and in shift (``scan_in[85]``); with this commit's
 SDC it passes in func. In shift both SDCs leave the first scan input of
 chain 1 of every partition and of chain 73 without a constrained path.
+
+The top's slew round
+--------------------
+
+Both pins over the limit sit on BUFx16f repeaters of long spine nets.
+The second round's repair had put a BUFx2 on each net 24 um from its
+driver, leaving 145 um of wire to the load on its estimate. The router laid
+that wire mostly on M2: the extraction gives ``net18827`` 6.7 kohm and
+38.5 fF (about 46 ohm/um). On that extraction, sizing the driver does not
+reach the limit:
+
+=================  ==================  ==================
+Driver             ``wire7878/A`` (SS)  ``wire7839/A`` (SS)
+=================  ==================  ==================
+BUFx2 (as routed)  478 ps              368 ps
+BUFx6f             383 ps              279 ps
+BUFx16f            358 ps              256 ps
+=================  ==================  ==================
+
+A third round (``flow/top_slew_eco.tcl``, ``route_eco3.odb``) reads the
+routed database's extraction, puts a BUFx12f at the middle of each net
+that has a pin over the limit, legalizes it with every other cell held,
+lays again only the nets on the new repeaters and on every cell within 1.5
+um of one (263 nets), and keeps the database only if its own extraction
+shows no pin over the limit:
+
+.. code-block:: text
+
+   slew_eco: before: 2 pins over the slew limit: wire7878/A wire7839/A
+   slew_eco: net net18827 split by slew_split018880 at (255.703, 110.160) um, driver wire18841/Y, 1 loads
+   slew_eco: net net18828 split by slew_split118881 at (252.599, 127.305) um, driver wire18842/Y, 1 loads
+   slew_eco: 263 signal nets to lay again, 261 of them unwired
+   slew_eco: 0 router violations
+   slew_eco: after: corner SS worst setup 90.1 ps, worst hold 31.7 ps
+   slew_eco: after: corner FF worst setup 318.7 ps, worst hold 10.3 ps
+   slew_eco: after: 0 pins over the slew limit
+
+It took 759 s on twelve threads. The ECO stages' input stamps now also
+list the partition's three timing views, which they had left out.
+
+The top's whole sign-off run on this database (``--record``) passed 29
+checks, electrical included (19 of 19), with setup +91.5 ps at SS and hold
++10.3 ps at FF, and failed gate simulation: every run started from random
+register values (``seed1``) stopped at ``[11] FAILED: apb_pready 1, the
+model's handshake gives 0``. The bench compared ``apb_pready`` from the
+first falling ``pclk`` edge and released ``presetn`` after one ``pclk``
+edge, while the bridge's outputs are defined only from the third edge
+under ``presetn`` and the integration notes ask for four cycles. The
+earlier netlist had passed by the draw of its random values. The bench now
+holds ``presetn`` until the fourth ``pclk`` edge and compares
+``apb_pready`` from the third; with it the top's bench (16 of 16) and gate
+simulation (24 of 24) pass on this database (``--only bench,gatesim``).
+
+Two own checks mended
+---------------------
+
+- The scan port check's gap in shift was in the check. The kit's ICG cells
+  give their ``CLK`` to ``GCLK`` fall arc the condition ``(ENA) + (!ENA *
+  SE)``, and OpenSTA drops the cell's unconditional arc, its only rising
+  one, once that condition holds. With ``test_mode`` at 1, 11,976 of the
+  flat top's 36,534 register clock pins had no rising edge in shift (768
+  in MBIST, none in func), so the first flops of partition chain 1 and of
+  chain 73, behind row clock gates, had no checks, and ``scan_out[72]``
+  and ``[80]`` reached no register. Sign-off's copy of the Liberty has no
+  such condition. The own timing checks now read the clock gates' Liberty
+  from a copy without it; the scan port check passes in all three modes
+  (172 ports each), and flat timing in shift and MBIST now includes those
+  registers.
+- ``make mbist-sim-top`` failed because of four-state pessimism. The MBIST
+  engine's ``second`` flag has no reset and is loaded at launch; in this
+  partition netlist its next state is an OA21 that reduces to ``QN &
+  ~QN`` while launch is high, which stays X in Icarus when ``QN`` starts
+  at X. Release 1.1's netlist built the same flop as a sum of products and
+  let no X through. The simulation now starts every flop from a random
+  value, as sign-off's gate simulation does.
+
+Own checks on the slew round's database, before the bench's mend (none of
+them reads the bench): scan shift through 86 chains (longest 496), view
+pins (1,300 at the top), SLVT share 6.7%, reset paths and scan port checks
+in every mode, summed drop 1.440% on VDD and 1.738% on VSS (1.800% and
+2.172% at 1.25 times the power), flat timing in every mode at SS and FF
+(worst setup +79.8 ps in func at SS, worst hold +5.9 ps at FF), the clock
+tree report and the hand-off all pass.
+
+Both levels signed off
+----------------------
+
+With the mended bench, both levels' whole sign-off runs (``--record``,
+partition on six threads, top on eight) ended at SIGNOFF PASS:
+
+=========================  ==================  ==================
+Figure                     Partition           Top
+=========================  ==================  ==================
+Checks passed              28                  30
+Setup at SS                +45.1 ps            +91.5 ps
+Hold at FF                 +6.3 ps             +10.3 ps
+Worst slew at SS           0.298 ns            0.293 ns
+Port skew (func, SS)       17.1 ps             20.3 ps
+Clock slew at TT           36.9 ps             41.6 ps
+Drop, VDD and VSS          0.636%, 0.535%      0.803%, 1.198%
+Power at TT                57.41 mW            473.4 mW
+Mutants caught             30 of 30, 20 of 20  28 of 30, 20 of 20
+=========================  ==================  ==================
+
+The bench's start-up moved the workload window from 2,089.2 to 2,118.6
+ns, which moved the power by 0.01 mW at the partition and 0.2 mW at the
+top. On that build the summed drop is 1.439% on VDD and 1.733% on VSS
+(1.799% and 2.166% at 1.25 times the power), and flat timing gives +79.8
+ps setup at SS in func and MBIST and +5.9 ps hold at FF in every mode.

@@ -54,6 +54,10 @@ top, repairs                 global route     +37.9   0      +12.8    0         
 top, repairs                 first ECO        +88.1   0      -11.0    0         -      -
 top, repairs                 second ECO       +94.3   0      +10.0    0         -      -
 top, repairs                 sign-off         +91.4   0      +10.0    0         0      -
+top, repairs                 slew ECO         +90.1   0      +10.3    0         0      -
+top, repairs (slew ECO)      sign-off         +91.5   0      +10.3    0         0      5,548
+partition, bench start-up    sign-off         +45.1   0      +6.3     0         0      3,815
+top, bench start-up          sign-off         +91.5   0      +10.3    0         0      5,548
 ===========================  ===============  ======  =====  =======  ========  =====  =========
 
 Cell area is the synthesized cell area without macros; on the top's
@@ -72,7 +76,11 @@ at SIGNOFF PASS. The top's first global route of the repairs had one track
 over in one gcell after ten rip-up rounds, the second none after forty.
 The top's sign-off row of the repairs failed on slew at two pins and on
 its crossings entries, with 28 checks passed (run record on the repairs
-layout); its figures are in ``runs/signoff.csv``.
+layout). The slew ECO's row is the round's own extraction. The top's
+sign-off of the slew ECO failed on gate simulation alone (29 passed), from
+the bench's start-up; the bench start-up rows are both levels' whole runs
+with the mended bench, both SIGNOFF PASS (28 and 30 passed), whose figures
+are in ``runs/signoff.csv``.
 
 Records
 -------
@@ -116,8 +124,10 @@ Records
   the three forms of the arbiter's mend and the partition's layouts (the
   first over the utilization band, the second with a macro clocked from a
   gated tree and ten pins over the slew limit), the top's global route
-  with one track over and its cure, the reset pads, and both levels'
-  sign-off.
+  with one track over and its cure, the reset pads, both levels'
+  sign-off, the top's slew ECO round, the bench's start-up mend, the
+  scan port check's gap in shift (clock gate arcs) and the chip-level
+  memory test's unknown flag.
 * Clean sign-off run of release 1.1: one uninterrupted ``make signoff``
   of the release commit 39880a1 from a fresh clone and an empty folder
   (5 h 11 min), both levels SIGNOFF PASS and every own check passing, with

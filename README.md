@@ -11,17 +11,15 @@ credit wheel per ingress in a two-port register file macro.
 
 <img src="runs/pictures/top_route.png" width="640" alt="Routed ecs_top">
 
-The routed top after its second timing ECO round (`make eco-top`, run
-record on the repairs layout): the eight partitions in two rows, and the
-spine between them with the root region shaded at its centre.
+The routed top after its third ECO round (`make eco-top`, run record on
+the repairs layout): the eight partitions in two rows, and the spine
+between them with the root region shaded at its centre.
 
 This commit's design is release 1.1 with four repairs (below), laid out
-anew at both levels in this repository's build. The partition is signed
-off: SIGNOFF PASS with 28 checks passed. The top is laid out from this commit's RTL through its
-detailed route, both timing ECO rounds, GDS and views, but it is not
-signed off: its whole sign-off run (28 checks passed) failed on slew at two pins (run record
-on the repairs layout) and on its crossings check, whose reset entries named the second synchronizer flop, which no raw reset reaches now (the configuration is mended since, and `signoff run --only crossings` passes). Release 1.1, commit 39880a1, remains
-the last design signed off at both levels.
+anew at both levels in this repository's build. Both levels are signed
+off: the partition with SIGNOFF PASS and 28 checks passed, the top with
+SIGNOFF PASS and 30 checks passed, each a whole run with `--record`, and
+every own check named below passes on that build.
 
 ## Targets and results
 
@@ -30,55 +28,44 @@ the repairs layout) unless the run column names another.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 30 ps | partition +45.1 ps worst setup slack, every mode; top +91.4 ps at SS in every mode (sign-off slack check, 45 of 45 items) | both sign-off runs; `make flat-timing` |
-| Hold at SS and FF | 8 ps uncertainty | partition +6.3 ps worst (FF); top +10.0 ps at FF | both sign-off runs; `make flat-timing` |
-| Clock skew and slew | port registers within 59 ps of their mean; 60 ps clock slew | partition port skew 17.1 ps, skew 54.4 ps, clock slew 36.9 ps at TT, insertion 236.5 ps at SS; top port skew 24.0 ps, skew 45.6 ps, clock slew 41.6 ps at TT, insertion 529 ps at SS, the clocks check passing in every mode; the clock tree report was not run on this layout | both sign-off runs; `make clock-tree` |
+| Core clock | 850 MHz (1.176 ns) at SS, 5% OCV, 30 ps | partition +45.1 ps worst setup slack, every mode; top +91.5 ps at SS in every mode (sign-off slack check, 45 of 45 items); flat, both levels linked: +79.8 ps at SS | both sign-off runs; `make flat-timing` |
+| Hold at SS and FF | 8 ps uncertainty | partition +6.3 ps worst (FF); top +10.3 ps at FF; flat +5.9 ps at FF in every mode | both sign-off runs; `make flat-timing` |
+| Clock skew and slew | port registers within 59 ps of their mean; 60 ps clock slew | partition port skew 17.1 ps, clock slew 36.9 ps at TT, port registers' mean arrival 236.5 ps at SS; top port skew 20.3 ps in func and MBIST (24.0 ps in shift, against 500 ps), clock slew 41.6 ps at TT, mean arrival 529.3 ps at SS; flat, the top's clk registers span 48.1 ps at SS and all registers of both levels 95.2 ps, the feedback and grant port registers within 5.4 ps of their mean | both sign-off runs; `make clock-tree` |
 | Throughput, `cycles_per_credit` | 4.02 at two lookup ports | 4.00 | partition sign-off, bench run `test=workload` |
 | Ingress wait under contention | a bound that the specification states | 296 edges from slot read to grant, derived; the longest seen 144 edges (all 64 ingresses on eight destinations), and at least 222 grants per contender in 4,000 cycles for the nine contenders of destination 62 at every start cycle | bench run `test=root_fairness` |
 | Slot read to grant at the die edge | 8 cycles | 5 cycles | bench run `test=latency` |
 | Feedback record to interval in every partition | 8 cycles | 7 cycles | bench run `test=latency` |
 | Partition cells | 27,000 estimate, 54,000 ceiling | 33,675 synthesized | partition sign-off |
-| Top cells | 16,000 estimate, 32,000 ceiling | 23,413 synthesized | top sign-off |
-| Placed instances | about 232,000 (8 x 27,000 + 16,000) | partition 36,559 placed cells by sign-off's count; the design's total was not counted on this layout (`make instance-count` had not run) | `make instance-count` |
+| Top cells | 16,000 estimate, 32,000 ceiling | 23,405 synthesized | top sign-off |
+| Placed instances | about 232,000 (8 x 27,000 + 16,000) | 327,754 standard cells: 36,559 in each partition and 35,282 in the top, with 72 macros | `make instance-count` |
 | Outline | partition at most 11,900 um2, top 137,300 um2 | partition 130.086 x 91.260 um (11,872 um2), top 557.334 x 245.700 um (136,937 um2) | both sign-off runs |
 | SLVT share | at most 25% of cells | synthesized: partition 11.7%, top 13.4%; final netlists: partition 8.0%, top 6.7% | `make synth-partition`, `make synth-top`, `make vt-final` |
 | Partition utilization | 54% | 55.7% after placement (the outline is frozen, and the mend of the arbiter added 5% to the synthesized cell area) | `make place-partition` |
 | Scan chains | at most 500 flops | partition 9 chains, longest 416; the shift simulation through all 86 chains of the final netlists passes (longest 496) | `make scan-sim-partition`; `make scan-sim-top` |
 | Top channels | at most 12 um | 10.3 um | `make floorplan-top` |
 | Top global route | no overflow on the 56.7 um spine | 0 tracks over on every layer, before and after repair | `make route-top` |
-| Static IR drop | 3% per rail at 1.25x workload power (0.8% partition, 1.6% top at its own power) | partition 0.636% VDD, 0.535% VSS; top 0.805% VDD, 1.203% VSS at 473.5 mW; the summed drop and the drop at 1.25 times were not run on this layout | both sign-off runs; `make ir-sum`; `make ir-load` |
-| Slew, capacitance, fanout | Liberty's limits | partition: no pin over, worst slew 0.298 ns at SS; top: 2 pins over at SS, `wire7878/A` 0.478 ns and `wire7839/A` 0.368 ns (open) | both sign-off runs |
+| Static IR drop | 3% per rail at 1.25x workload power (0.8% partition, 1.6% top at its own power) | partition 0.636% VDD, 0.535% VSS; top 0.803% VDD, 1.198% VSS at 473.4 mW; summed 1.439% and 1.733%, and 1.799% and 2.166% at 1.25 times the power | both sign-off runs; `make ir-sum`; `make ir-load` |
+| Slew, capacitance, fanout | Liberty's limits | no pin over at either level; worst slew 0.298 ns (partition) and 0.293 ns (top) at SS | both sign-off runs |
 | DRC, LVS, antennas | no class of error beyond a stock block's | partition: DRC, LVS, routing and the GDS's match pass; no antenna rule in the kit; top: DRC and LVS pass | both sign-off runs |
 | Equivalence, gate simulation | the final netlist equals the synthesized one and the RTL | partition: pass; top: equivalence, RTL and gate simulation pass | both sign-off runs |
-| MBIST on the final netlist | a planted fault found at its address | partition: clean run passes, a cell fault and a mask fault found; chip level through the APB: fails on this layout's final netlists (open) | `make mbist-sim-partition`; `make mbist-sim-top` |
+| MBIST on the final netlist | a planted fault found at its address | partition: clean run passes, a cell fault and a mask fault found; chip level through the APB: clean 64 of 64, the cell fault at partition 6, macro 3, address 77 and the mask fault at partition 1, macro 2, address 0 each found there only | `make mbist-sim-partition`; `make mbist-sim-top` |
 | RTL coverage | 90% of lines and branches | partition 100% of 203 lines and 93 branches; top 100% of 440 lines and 180 branches | sign-off runs |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | partition 30 of 30 and 20 of 20; top 28 of 30 and 20 of 20 | sign-off runs |
 
 ## Status
 
-The partition of this commit is signed off (SIGNOFF PASS, 28 checks
-passed, run with `--record`); its scan shift, MBIST and reset simulations
-and its final netlist's SLVT share pass. The top is not signed off.
+Both levels of this commit are signed off in this repository's build, which
+began empty on this layout and ran its stages one by one (run record on the
+repairs layout). Every own check of `make signoff` passes on that build:
+scan shift, MBIST and reset simulations, the chip-level memory test through
+the APB, the SLVT share, reset paths, scan port checks, view pins, instance
+count, summed drop, flat timing, the clock tree report, drop at the stated
+load and the hand-off.
+
 Open:
 
-- The top's slew at two pins: `wire7878/A` reads 478 ps and `wire7839/A`
-  368 ps at SS against 320 ps. Both are BUFx16f repeaters on two long
-  spine nets, each driven over about 145 um by a BUFx2 that the second ECO
-  round inserted and that stands in the root region, at x = 328 and 322
-  um, far from its load at x = 183 um. The ECO round itself counted 2 slew
-  violations after its repair. A scripted ECO on the routed database,
-  then the top's views and its sign-off, are still to come.
-- The memory test through the top's APB (`make mbist-sim-top`) fails on
-  this layout's final netlists: `MBIST_DONE` is not set 10,000 cycles
-  after the start and `STATUS` reads unknown, in the clean run and the
-  cell fault run alike. The sign-off run's gate simulation of the `mbist`
-  bench run passes on the same top netlist. The cause is not found.
-- The top's own checks that read its sign-off run (summed drop, flat
-  timing, clock tree report, drop at the stated load, hand-off) wait for
-  the top's sign-off.
 - One clean `make signoff` of this commit from an empty folder has not
-  run; the stages ran one by one in this repository's build, which began
-  empty on this layout.
+  ended; the stages ran one by one in this repository's build.
 
 Closed: the specification, interface and review table, with the rows of
 the four repairs; the RTL of both levels and the reference model; the
@@ -86,8 +73,9 @@ self-checking testbench with the ingress bound sweep and the contention
 phase, mutants, coverage (100% of lines and branches at both levels) and
 seven planted design faults; the constraints of both levels in all three
 modes, with chain 85 on ``pclk``; both levels from synthesis to GDS,
-abstracts and SS, TT and FF timing views from this commit's RTL; the own
-checks named in the table and the verification notes.
+abstracts and SS, TT and FF timing views from this commit's RTL, the top
+through three ECO rounds; the own checks named in the table and the
+verification notes.
 
 Limits: the locked macro power of 1.2 mW per wheel macro is added by the
 sign-off command to the macro Liberty's own 4.72 mW, while the
@@ -102,12 +90,12 @@ Weaknesses seen in the runs and not cured:
   frozen while the arbiter's mend added 5% to the synthesized cell area.
 - The bound per ingress of 296 edges is derived in the specification;
   the runs reach 144 edges at most, so no run shows it to be tight.
-- In scan shift the scan port check finds no constrained path from the
-  first scan input of chain 1 of every partition and of chain 73
-  (`scan_in[1]`, `[10]`, ..., `[64]`, `[73]`), with this commit's SDC and
-  with release 1.1's; the first flop of partition chain 1 is an interval
-  table flop on a gated row clock. The cause is not found, and the check
-  runs in the functional and MBIST modes only.
+- The top's hold margin at FF is +10.3 ps at sign-off and +5.9 ps in flat
+  timing, where each partition is timed inside the top.
+- The MBIST engine's `second` flag has no reset and is loaded at the start
+  of a test; its next state in the partition's netlist stays unknown in a
+  simulation whose flops start from X, so the chip-level memory test
+  starts its flops from random values.
 - Two mutants survive at the top; by reasoning, not proof, neither can be
   seen at a port (Verification, Mutants).
 
@@ -211,13 +199,13 @@ syntheses, and ends with a line `N passed, N failed`. `.ci/run` calls it.
 | `make place-top` | top floorplan, scan swap, power grid, global placement and scan stitching |
 | `make power-sources` | the bump and landing feed points of the top's grid, copied into both sign-off configurations |
 | `make cts-top`, `make route-top` | top clock trunk and trees, then its global route |
-| `make detail-route-top`, `make eco-top` | top detailed route on twelve threads, then two timing ECO rounds on its extracted wires (hold, removal and slew), each routing again only if it changed a cell; the second keeps the clock nets' wires; and the routed top's picture |
-| `make gds-top` | the top's fill, extraction and final database after the second ECO round, and its GDS with the partition's layout |
+| `make detail-route-top`, `make eco-top` | top detailed route on twelve threads, then two timing ECO rounds on its extracted wires (hold, removal and slew), each routing again only if it changed a cell, the second keeping the clock nets' wires; a third round that splits each net over the slew limit at its middle and lays again only the nets beside its repeaters; and the routed top's picture |
+| `make gds-top` | the top's fill, extraction and final database after the third ECO round, and its GDS with the partition's layout |
 | `make views-top` | the top's abstract LEF and its SS, TT and FF timing views |
 | `make flat-timing`, `make ir-sum`, `make clock-tree` | timing of both levels flat in every mode at SS and FF, the summed drop per rail, and clock insertion and skew at each level and between the levels, from the sign-off runs |
 | `make view-ports` | each level's LEF and timing views held to its final netlist's pins |
 | `make reset-paths` | every path end that `rst_n` and `presetn` reach, on both levels' synthesized netlists (or `RESET_PATH_NETLISTS`), timed without the cells' clear and preset arcs |
-| `make scan-port-checks` | a setup and a hold check on every scan port that reaches a register, in each mode, on both final netlists |
+| `make scan-port-checks` | a setup and a hold check on every scan port that reaches a register, in all three modes, on both final netlists |
 | `make vt-final` | the SLVT share of both levels' final netlists |
 | `make scan-sim-partition`, `make scan-sim-top`, `make mbist-sim-partition` | scan shift and MBIST simulations |
 | `make mbist-sim-top` | the memory test through the top's APB on both levels' final netlists, clean and with two planted faults |
