@@ -98,7 +98,9 @@ Weaknesses seen in the runs and not cured:
   starts its flops from random values.
 - Two mutants survive at the top; by reasoning, not proof, neither can be
   seen at a port (Verification, Mutants).
-
+- The timing ECO rounds size repeaters on estimated wires, so a net that
+  the router lays on M2 can end over the slew limit; the third round finds
+  and splits such nets on the extraction after the fact.
 - Neither level has spare cells, so a later change inside either needs a
   new placement; release 1.1's 342 spare cells came with its ECO, which
   this layout does not use.
