@@ -317,3 +317,41 @@ ns, which moved the power by 0.01 mW at the partition and 0.2 mW at the
 top. On that build the summed drop is 1.439% on VDD and 1.733% on VSS
 (1.799% and 2.166% at 1.25 times the power), and flat timing gives +79.8
 ps setup at SS in func and MBIST and +5.9 ps hold at FF in every mode.
+
+Clean run
+---------
+
+One ``make signoff`` of commit fb26139 (the mended bench, MBIST
+simulation and own timing checks) from a fresh clone with an empty build
+folder and an empty home, 12 router threads and six sign-off threads,
+started at 10:20 UTC on 2026-12-25. Other runs shared the machine's
+fifteen cores for its first three hours, so its times are longer than the
+stages' own above. The top's floorplan and placement stages print no time.
+
+==============================  ===========
+Stage                           Time
+==============================  ===========
+Partition synthesis to place    186 s
+Partition clock tree            75 s
+Partition route                 2,483 s
+Partition finish and views      172 s
+Top synthesis                   38 s
+Top clock tree                  239 s
+Top global route and repair     1,569 s
+Top detailed route              1,483 s
+First ECO round                 1,478 s
+Second ECO round                1,407 s
+Slew round                      731 s
+Top finish and views            282 s
+==============================  ===========
+
+The partition ended at SIGNOFF PASS with 28 checks passed and the top at
+SIGNOFF PASS with 30, the lock check not applicable in a clone that has no
+locked copy beside it. Both ECO rounds' and the slew round's reports, the
+partition's final netlist and the top's final netlist and DEF are equal to
+those of the repository's build, and the top's sign-off figures equal the
+record above. The run ended at 14:29 UTC (4 h 9 min) with its last line:
+
+.. code-block:: text
+
+   signoff: both levels SIGNOFF PASS and every own check passed

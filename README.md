@@ -54,18 +54,19 @@ the repairs layout) unless the run column names another.
 
 ## Status
 
-Both levels of this commit are signed off in this repository's build, which
-began empty on this layout and ran its stages one by one (run record on the
-repairs layout). Every own check of `make signoff` passes on that build:
-scan shift, MBIST and reset simulations, the chip-level memory test through
-the APB, the SLVT share, reset paths, scan port checks, view pins, instance
+Both levels of this design are signed off. One `make signoff` of commit
+fb26139 from a fresh clone and an empty build folder ran for 4 h 9 min and
+ended with both levels at SIGNOFF PASS and every own check passing: scan
+shift, MBIST and reset simulations, the chip-level memory test through the
+APB, the SLVT share, reset paths, scan port checks, view pins, instance
 count, summed drop, flat timing, the clock tree report, drop at the stated
-load and the hand-off.
+load and the hand-off (run record on the repairs layout). Its final
+netlists and the top's DEF equal those of this repository's build, whose
+sign-off runs with `--record` wrote `runs/signoff.csv`. Later commits
+change documents and the instance count's class of the slew round's two
+repeaters (counted as synthesis cells in that run).
 
-Open:
-
-- One clean `make signoff` of this commit from an empty folder has not
-  ended; the stages ran one by one in this repository's build.
+Nothing of the four repairs is open.
 
 Closed: the specification, interface and review table, with the rows of
 the four repairs; the RTL of both levels and the reference model; the
