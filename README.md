@@ -148,7 +148,7 @@ on the repairs layout):
 The partition's RTL changed, so the release 1.0 partition, built from its
 commit, and the release 1.1 ECO of the top no longer make the design:
 `make` builds both levels from this commit's RTL, the partition at its
-frozen outline and the top through its own two timing ECO rounds. The
+frozen outline and the top through its own three ECO rounds. The
 scripts of release 1.1's ECO stay in the tree, outside the build and CI:
 `flow/release.mk` (`make release-1.0` and `make enable-eco-top`),
 `flow/top_enable_eco.tcl`, `flow/top_eco_route.tcl`,
