@@ -185,7 +185,7 @@ testbench runs are named as ``+test=NAME`` in the testbench.
        the next.
      - medium
      - The Interface document gives bounds from ``apb_pready``: no grant of
-       ``d`` after a clearing write, and a grant by P + 16 for every partition
+       ``d`` after a clearing write, and a grant by P + 24 for every partition
        that holds a credit after a setting write. Only the reference model
        gives the exact edge.
      - ``random`` runs (every bit cleared and set again in mid-traffic, with

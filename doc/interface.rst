@@ -214,20 +214,34 @@ Write                  Bound
 =====================  ========================================================================
 clears bit ``d``       No ``grant_valid[d]`` at edge P or later, until a write sets the bit.
 sets bit ``d``         Every partition that holds a credit for ``d``, eligible at edge W and
-                       backlogged until it is granted, is granted ``d`` by edge P + 16.
+                       backlogged until it is granted, is granted ``d`` by edge P + 24.
 =====================  ========================================================================
 
 The numbers follow from the pipeline. P is at least W + 18, because
 W + 17 comes 19.99 ns after W. An offer captured at edge W is granted at
-W + 2, which is at least 16 edges before P. While the destination is
-disabled every offer loses, so a partition that holds a credit offers
-round robin at every edge where an ingress is open, and holds on its head
-once the pointer has reached one, offering it every fourth edge. After a
-setting write it therefore loads an offer by W + 3 and then at least every
-fourth edge. Least-recently-granted order grants it within eight offers,
-and the grant leaves three edges after its offer is loaded, by
-W + 3 + 7 x 4 + 3 = W + 34, which is P + 16 at the latest. Grants of ``d``
-can start from W + 3, so they usually resume before ``apb_pready``.
+W + 2, which is at least 16 edges before P. An offer loaded at W or later
+is captured with the bit set, and its grant leaves three edges after the
+load.
+
+While an ingress of a partition requests ``d``, the partition's arbiter for
+``d`` loads an offer at one edge or more of every five. Take an edge E with
+no load at E - 4 to E - 1. No history entry is valid at E, so an arbiter
+that does not hold at E loads an open ingress there. A holding arbiter
+loads the head at the edge at which its loss acts and nothing until that
+load's result acts four edges later, where a loss loads the head again, a
+win is the partition's grant and ends the hold, and a head that has stopped
+requesting ends the hold without a load. With no load from E - 4 on, the
+last load was by E - 5 and its result acted by E - 1 without a load, so the
+arbiter does not hold at E. Five edges between loads do occur: a losing
+ingress that is not the head stays masked by the history until the edge
+after its loss acts, and a held head that stops requesting at the edge at
+which its loss acts leaves that edge without a load.
+
+After a setting write, a partition that holds a credit therefore loads an
+offer by W + 4 and then at least every fifth edge. Least-recently-granted
+order grants it within eight offers, by W + 4 + 7 x 5 + 3 = W + 42, which
+is P + 24 at the latest. Grants of ``d`` can start from W + 3, so they
+usually resume before ``apb_pready``.
 
 Where requests meet
 -------------------

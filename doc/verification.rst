@@ -235,7 +235,7 @@ Not tested
   every enable write acted 23 or 24 edges before the first ``clk`` edge that
   saw ``apb_pready`` (68 writes in the two ``random`` runs). The testbench
   asserts 18 to 26 edges, and the bounds use only the lower end.
-* The bound of P + 16 for a held credit after a setting write is not
+* The bound of P + 24 for a held credit after a setting write is not
   reached. The latest held credit was granted at P + 2 (``root_fairness``,
   seven partitions ahead of partition 0); in the other runs every held
   credit was granted before P.

@@ -57,11 +57,12 @@ module ecs_tb;
   // An enable write acts at core edge W. Its acknowledge crosses two pclk flops and the bridge's answer
   // register, so apb_pready rises 20 to 30 ns after W, and the first clk edge that sees it, P, lies 18 to 26
   // edges after W. An offer captured at W is granted at W + 2, so no grant follows P of a clearing write.
-  // After a setting write, a partition that holds a credit offers by W + 3 and then at least every fourth
-  // edge, and wins within eight offers, so its grant leaves by W + 34, which is P + 16 at the latest.
+  // After a setting write, a partition that holds a credit loads an offer by W + 4 and then at least every
+  // fifth edge (Interface, Enable timing), and wins within eight offers, so its grant leaves by W + 42, which
+  // is P + 24 at the latest.
   localparam longint ANSWER_MIN = 18;
   localparam longint ANSWER_MAX = 26;
-  localparam longint ENABLE_BOUND = 16;
+  localparam longint ENABLE_BOUND = 24;
 
   // A destination is held disabled this long before its held credits are counted on: a lap at interval 127
   // with the picker, lookup and insert in front of it.
