@@ -318,6 +318,14 @@ top. On that build the summed drop is 1.439% on VDD and 1.733% on VSS
 (1.799% and 2.166% at 1.25 times the power), and flat timing gives +79.8
 ps setup at SS in func and MBIST and +5.9 ps hold at FF in every mode.
 
+Both whole runs were repeated on the same build at commit 2bddb08, whose
+bench asserts the enable bound of the Interface document after a setting
+write, P + 24 (it had asserted P + 16): SIGNOFF PASS at both levels, 28
+and 30 checks passed, with every figure of the table unchanged. A first
+repeat of the top's run, started beside the partition's, failed its levels
+check alone, because the partition's run had emptied its report folder;
+the top's run was repeated once the partition's had ended.
+
 Clean run
 ---------
 
